@@ -127,11 +127,13 @@ For a port of n lanes with base lane b, word k goes to lane ``b + (k mod n)`` in
 ``k div n``. A cell writes ``ceil(ceil(B/16) / n)`` rows, and every row holds exactly one
 word in each lane of the port. The positions of a row past the cell's last data word are
 filled with filler words (byte count 0, no marks), so all lanes of a port always hold the
-same number of words.
+same number of words. Every word, filler words included, carries the ``cell_data`` bits of
+its word position unchanged, whatever its byte count.
 
 ``cell_ready[p]`` is high in cycle y only when all of the following hold:
 
 * no core reset is in force,
+* the previous cycle did not load a new configuration by a swap,
 * port p owns lanes in the active lane map,
 * for every lane l of port p, ``S(l) - min(S(l), 1) + 8/n <= STAGE_DEPTH`` and
   ``T(l) + 8/n <= 128``,
@@ -272,7 +274,7 @@ with hop above zero leaves with hop decreased by one and is not executed. A requ
 0 is executed in this node and leaves as the matching response. Responses pass through
 unchanged. A response carries the error flag in hop bit 0 (hop is 1 for an error, 0
 otherwise) and the request's address. A read response carries the register's value, or 0
-with an error. A write response carries the written data.
+with an error. A write response carries the written data, whether the write was done or refused.
 
 Registers
 ---------
@@ -318,7 +320,7 @@ written value, and are undefined after power-up until written. An access to an a
 not listed, or a write to a read-only register, gets an error response and changes nothing.
 
 A write to a shadow register, or a write of 1 to ``SWAP[0]``, while the swap request or the
-acknowledge is high, is refused with an error response and changes nothing. A write of 0 to
+acknowledge as seen in the ring domain (``SWAP[1]``) is high, is refused with an error response and changes nothing. A write of 0 to
 ``SWAP[0]`` changes nothing and gets an ordinary response.
 
 The ECC counters count to 65535 and stop. They are cleared by a core reset only. The ring
@@ -330,7 +332,8 @@ Lane map
 
 ``MAP[p]`` gives port p 2 to the power ``MAP[p][2:1]`` lanes from base lane
 ``MAP[p][5:3]``, rounded down to a multiple of the lane count. An enabled port owns its lanes
-unless a lower-numbered enabled port owns one of them, in which case it owns none. Lane j of
+unless a lower-numbered port owns one of them, in which case it owns none. A port that owns
+no lanes blocks no other port. Lane j of
 a port (j from 0) is lane ``base + j``. A port that owns no lanes has ``cell_ready`` low and is
 never read.
 
@@ -339,8 +342,8 @@ Swap
 
 Software writes the shadow registers and then writes 1 to ``SWAP[0]``. The request crosses
 to the core domain through a two-flop synchronizer. At the end of the cycle in which the
-slot counter is 63, the core loads the active calendar, lane map, rates, bursts and injection
-mask from the shadow if the synchronized request is high and its acknowledge is low, and raises the
+slot counter is 63, the core loads the active calendar, lane map, rates, bursts, injection
+mask and injection positions from the shadow if the synchronized request is high and its acknowledge is low, and raises the
 acknowledge. The new configuration applies from the next slot 0. The ring node clears the
 request when it sees the acknowledge, and the core clears the acknowledge when it sees the
 request low. Software can poll ``SWAP`` until both bits read 0.
@@ -357,19 +360,19 @@ Resets
 ------
 
 Each reset pin goes through a two-flop synchronizer of plain flops in its own clock domain,
-so both its assertion and its release reach the logic two or three cycles after the pin
-changes. The clock must run during reset, and the pin must stay low for at least four cycles
+so both its assertion and its release reach the top's logic two or three cycles after the pin
+changes. Each lane registers the core reset once more, one cycle later. The clock must run during reset, and the pin must stay low for at least four cycles
 of its clock. When ``test_mode`` is 1 the synchronized resets follow their pins directly.
 
 A core reset alone empties every staging buffer and FIFO, sets the occupancy counts to 0,
 credits to 16 and bucket levels to 0, loads an all-zero active calendar, lane map, rate,
-burst and injection mask, clears the ECC counters and the core side of the handshakes, and
+burst, injection mask and injection positions, clears the ECC counters and the core side of the handshakes, and
 holds ``cell_ready`` low. Because the active lane map is cleared, ``cell_ready`` stays low
 after the reset until the next swap loads a map. The shadow registers are not touched, so
 a new swap request restores service. A cell accepted in the cycles between the fall of
 ``core_rst_n`` and the arrival of the synchronized reset is discarded. Words on ``mac_word``
-in those cycles are valid, and words read before the reset that have not yet reached the pins
-are discarded. A pending swap request is completed after the reset, at the next slot 63.
+in those cycles may be dropped by the MAC, which is reset by the same pin, and words read before
+the reset that have not yet reached the pins are discarded. A pending swap request is completed after the reset, at the next slot 63.
 
 A ring reset alone clears the ring node, the swap request and the ring side of the
 handshakes, drives ``ring_out_valid`` low and ignores ``ring_in_valid`` while it lasts. The
@@ -378,8 +381,8 @@ shadow registers, the active configuration and all traffic are not touched.
 Lane partition ports
 --------------------
 
-All lane ports are timed to ``core_clk``. Inputs go into a register in the lane and outputs
-come from one.
+All lane ports are timed to ``core_clk``. Inputs other than ``scan_en`` and ``scan_in`` go into
+a register in the lane, and outputs come from one.
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +456,9 @@ Simultaneous requests
    * - A cell written into staging and a staging drain
      - Both happen. The drain takes the oldest entry present at the start of the cycle.
    * - A FIFO write and a FIFO read of one lane
-     - Both happen, on different entries, because a word is only read after the cycle of
-       its RAM write.
+     - Both happen, on different entries. A word is only read after the cycle of its RAM
+       write, and the FIFO never holds more than 128 words, so the two pointers never meet
+       on a write and a read in one cycle.
    * - A read of a lane and a ``mac_credit`` or ``rd_filler`` return
      - All are applied, so the count moves by the sum.
    * - Swap load at the end of slot 63 and a cell accepted or a read in that cycle
