@@ -133,13 +133,13 @@ its word position unchanged, whatever its byte count.
 ``cell_ready[p]`` is high in cycle y only when all of the following hold:
 
 * no core reset is in force,
-* the previous cycle did not load a new configuration by a swap,
 * port p owns lanes in the active lane map,
 * for every lane l of port p, ``S(l) - min(S(l), 1) + 8/n <= STAGE_DEPTH`` and
   ``T(l) + 8/n <= 128``,
 
 where ``S(l)`` and ``T(l)`` are the lane's staging and total counts at the end of cycle y-1,
-defined in the section on occupancy. The test assumes a full cell, because the size of
+defined in the section on occupancy. In the first cycle after a swap load, port p's lanes and
+lane count are those of the newly loaded map. The test assumes a full cell, because the size of
 the next cell is not known. It is exact: ``cell_ready[p]`` is high whenever the three
 conditions hold. With ``STAGE_DEPTH`` at 12, a single-lane port accepts a second full cell
 four cycles after the first.
@@ -248,7 +248,8 @@ The active configuration holds an injection lane mask and two bit positions, A a
 positions A and B of its row-0 entry inverted as the entry is written into the FIFO, and
 the top then clears lane l's bit. A position of 144 or more inverts nothing, so one
 injection inverts one bit when B is 144 or more, and none when A equals B. The mask arms
-only through a swap, and stays armed until used or cleared by a core reset.
+only through a swap, and stays armed until used or cleared by a core reset. Because swaps are
+at least 64 cycles apart, a lane never holds two armed entries in staging at once.
 
 Register ring
 -------------
@@ -366,13 +367,16 @@ of its clock. When ``test_mode`` is 1 the synchronized resets follow their pins 
 
 A core reset alone empties every staging buffer and FIFO, sets the occupancy counts to 0,
 credits to 16 and bucket levels to 0, loads an all-zero active calendar, lane map, rate,
-burst, injection mask and injection positions, clears the ECC counters and the core side of the handshakes, and
-holds ``cell_ready`` low. Because the active lane map is cleared, ``cell_ready`` stays low
+burst, injection mask and injection positions, clears the ECC counters and the core side of the swap handshake, and
+holds ``cell_ready`` low. The status snapshot handshake runs on through a core reset, so that
+the ring side never copies a snapshot while it changes. Because the active lane map is cleared, ``cell_ready`` stays low
 after the reset until the next swap loads a map. The shadow registers are not touched, so
 a new swap request restores service. A cell accepted in the cycles between the fall of
 ``core_rst_n`` and the arrival of the synchronized reset is discarded. Words on ``mac_word``
-in those cycles may be dropped by the MAC, which is reset by the same pin, and words read before
-the reset that have not yet reached the pins are discarded. A pending swap request is completed after the reset, at the next slot 63.
+in those cycles, and in the first cycle of the reset while the lanes' own reset registers
+follow, may be dropped by the MAC, which is reset by the same pin. From the second cycle of the
+synchronized reset every ``mac_word`` field is zero, and words read before the reset that have
+not yet left are discarded. A pending swap request is completed after the reset, at the next slot 63.
 
 A ring reset alone clears the ring node, the swap request and the ring side of the
 handshakes, drives ``ring_out_valid`` low and ignores ``ring_in_valid`` while it lasts. The
