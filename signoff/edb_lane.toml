@@ -23,10 +23,11 @@ output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# The top holds the north inputs for 60 ps after the clock
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.06, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

@@ -1,0 +1,120 @@
+# Kennebec-EDB build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Lane sources, packages first
+LANE_RTL ?= rtl/edb_pkg.sv rtl/edb_secded_pkg.sv \
+  rtl/edb_lane.sv rtl/edb_lane_column.sv rtl/edb_lane_encode.sv rtl/edb_lane_fifo.sv \
+  rtl/edb_lane_input.sv rtl/edb_lane_output.sv rtl/edb_lane_position_decode.sv \
+  rtl/edb_lane_staging.sv rtl/edb_secded_decode.sv rtl/edb_secded_encode.sv \
+  rtl/lib/edb_ram_128x64.sv rtl/lib/edb_clock_gate.sv
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LANE_BUILD = build/edb_lane
+LANE_RESULTS = $(LANE_BUILD)/results/asap7/edb_lane/base
+LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/edb_lane/config.mk \
+  WORK_HOME=$(CURDIR)/$(LANE_BUILD) \
+  LANE_RTL="$(abspath $(LANE_RTL))" \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+LANE_SDC = constraints/edb_lane.func.sdc constraints/edb_common.sdc
+LANE_CONFIG = flow/edb_lane/config.mk flow/common/parasitics.tcl
+
+# Inputs of each lane stage, by content
+LANE_synth_INPUTS = $(LANE_RTL) $(LANE_CONFIG)
+LANE_floorplan_INPUTS = $(LANE_RESULTS)/1_2_yosys.v $(LANE_CONFIG) $(LANE_SDC) flow/edb_lane/floorplan.mk \
+  flow/edb_lane/floorplan.tcl flow/edb_lane/pins.tcl flow/edb_lane/macros.tcl flow/edb_lane/pdn.tcl \
+  flow/common/scan_swap.tcl flow/common/check_macros.tcl flow/common/check_supply.tcl flow/common/checks.tcl
+LANE_gpl_INPUTS = $(LANE_BUILD)/stamps/floorplan.in flow/edb_lane/place.mk \
+  flow/common/scan_stitch.tcl flow/common/check_place.tcl flow/common/checks.tcl
+LANE_place_INPUTS = $(LANE_BUILD)/stamps/gpl.in flow/common/check_detail.tcl
+LANE_cts_INPUTS = $(LANE_BUILD)/stamps/place.in flow/edb_lane/cts.mk flow/edb_lane/clock.tcl flow/common/post_cts.tcl
+
+.PHONY: FORCE lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-check lane-check-bad lane-ci lane-clean \
+  lane-abstract lane-early lane-picture
+
+$(LANE_BUILD)/stamps/%.in: FORCE
+	@scripts/stamp $@ $(LANE_$*_INPUTS)
+
+# Lane synthesis
+$(LANE_BUILD)/synth.done: $(LANE_BUILD)/stamps/synth.in
+	$(LANE_FLOW) do-yosys-canonicalize do-yosys
+	touch $@
+lane-synth: $(LANE_BUILD)/synth.done
+
+# Lane floorplan, macros, taps and supply grid
+# The constraints are copied beside the netlist here, so that an SDC edit does not rerun synthesis.
+$(LANE_BUILD)/stamps/floorplan.in: | $(LANE_BUILD)/synth.done
+$(LANE_BUILD)/floorplan.done: $(LANE_BUILD)/stamps/floorplan.in
+	cp constraints/edb_lane.func.sdc $(LANE_RESULTS)/1_2_yosys.sdc
+	$(LANE_FLOW) do-1_synth do-floorplan
+	touch $@
+lane-floorplan: $(LANE_BUILD)/floorplan.done
+
+# Lane global placement, with the scan chains stitched after the first pass
+$(LANE_BUILD)/stamps/gpl.in: | $(LANE_BUILD)/floorplan.done
+$(LANE_BUILD)/gpl.done: $(LANE_BUILD)/stamps/gpl.in
+	$(LANE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+lane-gpl: $(LANE_BUILD)/gpl.done
+
+# Lane repair and detailed placement
+$(LANE_BUILD)/stamps/place.in: | $(LANE_BUILD)/gpl.done
+$(LANE_BUILD)/place.done: $(LANE_BUILD)/stamps/place.in
+	$(LANE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+lane-place: $(LANE_BUILD)/place.done
+
+# Lane clock tree
+$(LANE_BUILD)/stamps/cts.in: | $(LANE_BUILD)/place.done
+$(LANE_BUILD)/cts.done: $(LANE_BUILD)/stamps/cts.in
+	$(LANE_FLOW) do-cts
+	touch $@
+lane-cts: $(LANE_BUILD)/cts.done
+
+# Lane abstract for the top, a timing view per corner in a session of its own
+LANE_ABSTRACT_SOURCE ?= 4_cts
+LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
+LANE_ABSTRACT_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/edb_lane/abstract.tcl \
+  EDB_ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) EDB_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT))
+lane-abstract: $(LANE_BUILD)/$(if $(filter 3_%,$(LANE_ABSTRACT_SOURCE)),place,cts).done
+	rm -f $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_slow.lib $(LANE_ABSTRACT)/edb_lane_fast.lib
+	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+	@ls $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_slow.lib $(LANE_ABSTRACT)/edb_lane_fast.lib
+
+# Lane picture of the placed database
+lane-picture: $(LANE_BUILD)/place.done
+	EDB_PICTURE_ODB=$(LANE_RESULTS)/3_place.odb EDB_PICTURE_BOXES=$(LANE_BUILD)/lane_placed.boxes \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+	$${PYTHON_EXE:-python3} flow/common/picture.py $(LANE_BUILD)/lane_placed.boxes $(LANE_BUILD)/lane_placed.png 1010 880
+
+# Lane sign-off before routing, on the placed database
+lane-early: $(LANE_BUILD)/place.done
+	signoff run signoff/edb_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff-early-lane
+
+# Lane floorplan and scan check on the placed database
+lane-check: $(LANE_BUILD)/place.done
+	scripts/check_floorplan $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/1_synth.odb flow/edb_lane/config.mk
+
+# The same check must fail on a RAM turned away from its channel and a broken chain
+lane-check-bad: $(LANE_BUILD)/place.done
+	CHECK_GOOD=$(LANE_RESULTS)/3_place.odb CHECK_BAD=$(LANE_BUILD)/check_bad.odb \
+	  openroad -no_init -no_splash -exit tests/cases/check_floorplan_bad.tcl
+	@if scripts/check_floorplan $(LANE_BUILD)/check_bad.odb $(LANE_RESULTS)/1_synth.odb flow/edb_lane/config.mk; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the bad floorplan, as it must"; \
+	fi
+
+lane-ci: lane-check lane-check-bad
+
+lane-clean:
+	rm -rf $(LANE_BUILD)
+
+include flow/edb_top/top.mk

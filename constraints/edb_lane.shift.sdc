@@ -1,0 +1,26 @@
+# Lane partition, scan shift
+
+# Times are in ps and loads in fF.
+
+# scan_clk on the core clock port
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+source constraints/edb_common.sdc
+
+# The RAM has a typical view only, so it gets twice the common derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Hold scan_en high while shifting
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Every port gets half the shift period
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,75 @@
+# Top level, functional mode
+
+# Times are in ps and loads in fF.
+
+# core_clk and ring_clk
+create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+source constraints/edb_common.sdc
+
+# Hold the test controls inactive in functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# Cell bus, north edge
+set cell_inputs [get_ports {cell_valid cell_data[*] cell_port[*] cell_start cell_end cell_bytes[*]}]
+set_input_delay {*}$core -max 400 $cell_inputs
+set_input_delay {*}$core -min 0 $cell_inputs
+set_output_delay {*}$core -max 400 [get_ports {cell_ready[*]}]
+set_output_delay {*}$core -min 0 [get_ports {cell_ready[*]}]
+
+# MAC, south edge
+set_output_delay {*}$core -max 580 [get_ports {mac_word[*]}]
+set_output_delay {*}$core -min 0 [get_ports {mac_word[*]}]
+set_input_delay {*}$core -max 580 [get_ports {mac_credit[*]}]
+set_input_delay {*}$core -min 0 [get_ports {mac_credit[*]}]
+
+# Register ring, west edge
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Resets
+# Each reset pin is timed as an input of its own domain, which bounds the path into its synchronizer.
+set_input_delay {*}$core -max 400 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring -max 2000 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+
+# Test ports
+# Chain 35 runs through the ring domain, so its ports take the ring budget.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat test_mode scan_en $core_scan_in]]
+set_input_delay {*}$core -max 400 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max 2000 [get_ports {scan_in[35]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[35]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[35]}]
+
+# Crossings between core_clk and ring_clk
+# Every crossing goes through a two-flop synchronizer or is held stable under a four-phase handshake,
+# so it is bounded to one core period without clock latency and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 889
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 889
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

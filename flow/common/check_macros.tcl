@@ -1,0 +1,4 @@
+# Macro placement check
+
+source $::env(EDB_COMMON_DIR)/checks.tcl
+edb_check_macros

@@ -1,0 +1,37 @@
+# Top supply grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the standard cell grid, rails on M1 and M2 and straps from M5 up to M9.
+# The lanes block M1 to M6, so only M7 to M9 pass over them.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 16.2 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 16.2 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Space the upper vias apart, since the default arrays break the via spacing rules
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join each lane's M6 straps to the M7 straps that cross it
+set lane_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set lane_masters [[$inst getMaster] getName] 1
+  }
+}
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [dict keys $lane_masters] \
+  -halo [lrepeat 4 $::env(EDB_RAM_HALO)]
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078

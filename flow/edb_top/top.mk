@@ -1,0 +1,79 @@
+# Top level build
+
+# Top sources, packages first; the lanes come in as black boxes from their abstract
+TOP_RTL ?= rtl/edb_pkg.sv rtl/edb_secded_pkg.sv rtl/lib/edb_sync.sv rtl/lib/edb_reset_sync.sv \
+  rtl/lib/edb_clock_gate.sv $(sort $(wildcard rtl/edb_top_*.sv)) rtl/edb_top.sv
+LANE_ABSTRACT ?= build/edb_lane/abstract
+LANE_ABSTRACT_FILES = $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_slow.lib $(LANE_ABSTRACT)/edb_lane_fast.lib
+
+TOP_BUILD = build/edb_top
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/edb_top/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+  TOP_RTL="$(abspath $(TOP_RTL))" \
+  LANE_ABSTRACT="$(abspath $(LANE_ABSTRACT))" \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+TOP_SDC = constraints/edb_top.func.sdc constraints/edb_common.sdc
+TOP_CONFIG = flow/edb_top/config.mk flow/common/parasitics.tcl $(TOP_SDC) $(LANE_ABSTRACT_FILES)
+
+# Inputs of each top stage, by content
+TOP_synth_INPUTS = $(TOP_RTL) $(TOP_CONFIG)
+TOP_floorplan_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) \
+  flow/edb_top/floorplan.tcl flow/edb_top/pins.tcl flow/edb_top/macros.tcl flow/edb_top/pdn.tcl \
+  flow/common/scan_swap.tcl flow/common/check_macros.tcl flow/common/check_supply.tcl flow/common/checks.tcl
+TOP_gpl_INPUTS = $(TOP_BUILD)/stamps/floorplan.in $(TOP_CONFIG) \
+  flow/edb_top/place.tcl flow/common/scan_stitch.tcl flow/common/check_place.tcl flow/common/checks.tcl
+TOP_place_INPUTS = $(TOP_BUILD)/stamps/gpl.in $(TOP_CONFIG) flow/edb_top/release.tcl flow/common/check_detail.tcl
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-check top-check-bad top-clean
+
+$(TOP_BUILD)/stamps/%.in: FORCE
+	@scripts/stamp $@ $(TOP_$*_INPUTS)
+
+# Top synthesis, lanes as black boxes
+$(TOP_BUILD)/synth.done: $(TOP_BUILD)/stamps/synth.in
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+top-synth: $(TOP_BUILD)/synth.done
+
+# Top floorplan, lanes, pins, taps and supply grid
+$(TOP_BUILD)/stamps/floorplan.in: | $(TOP_BUILD)/synth.done
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/stamps/floorplan.in
+	$(TOP_FLOW) do-floorplan
+	touch $@
+top-floorplan: $(TOP_BUILD)/floorplan.done
+
+# Top global placement, with the scan chains stitched after the first pass
+$(TOP_BUILD)/stamps/gpl.in: | $(TOP_BUILD)/floorplan.done
+$(TOP_BUILD)/gpl.done: $(TOP_BUILD)/stamps/gpl.in
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+top-gpl: $(TOP_BUILD)/gpl.done
+
+# Top repair and detailed placement
+$(TOP_BUILD)/stamps/place.in: | $(TOP_BUILD)/gpl.done
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/stamps/place.in
+	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+top-place: $(TOP_BUILD)/place.done
+
+top-clean:
+	rm -rf $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports $(TOP_BUILD)/results $(TOP_BUILD)/stamps $(TOP_BUILD)/*.done
+
+# Top floorplan and scan check on the placed database
+top-check: $(TOP_BUILD)/place.done
+	CHECK_PLACED=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/edb_top/config.mk \
+	  openroad -no_init -no_splash -exit flow/edb_top/check.tcl
+
+# The same check must fail on a wide channel and a broken ring domain chain
+top-check-bad: $(TOP_BUILD)/place.done
+	CHECK_GOOD=$(TOP_RESULTS)/3_place.odb CHECK_BAD=$(TOP_BUILD)/check_bad.odb \
+	  openroad -no_init -no_splash -exit tests/cases/check_top_bad.tcl
+	@if CHECK_PLACED=$(TOP_BUILD)/check_bad.odb CHECK_CONFIG=flow/edb_top/config.mk \
+	  openroad -no_init -no_splash -exit flow/edb_top/check.tcl; then \
+	  echo "the top check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "the top check failed on the bad floorplan, as it must"; \
+	fi
