@@ -118,3 +118,42 @@ lane-clean:
 	rm -rf $(LANE_BUILD)
 
 include flow/edb_top/top.mk
+
+# Reference model: unit tests and the directed cases' expected output
+.PHONY: model model-cases check-lock bench-top bench-lane mutants-top mutants-lane top-early ci
+
+model:
+	python3 model/make_cases.py --check
+	python3 -m unittest discover -s model/tests
+
+# Rewrite the expected output of the directed cases after a specification change
+model-cases:
+	python3 model/make_cases.py
+
+check-lock:
+	signoff lock
+
+# Bench on the RTL, each level in its own output folder
+bench-top:
+	signoff run signoff/edb_top.toml --only lock,design,bench --out build/signoff-bench-top
+
+bench-lane:
+	signoff run signoff/edb_lane.toml --only lock,design,bench --out build/signoff-bench-lane
+
+mutants-top:
+	signoff run signoff/edb_top.toml --only lock,mutants --out build/signoff-mutants-top
+
+mutants-lane:
+	signoff run signoff/edb_lane.toml --only lock,mutants --out build/signoff-mutants-lane
+
+# Top sign-off before placement, on its synthesized netlist
+top-early: $(TOP_BUILD)/synth.done
+	signoff run signoff/edb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-early-top
+
+# Continuous integration: about 20 minutes on 15 cores
+ci: check-lock model
+	$(MAKE) -j4 --output-sync=target bench-top bench-lane mutants-top mutants-lane ci-flow
+
+.PHONY: ci-flow
+ci-flow: lane-ci lane-early
+	$(MAKE) top-early

@@ -48,11 +48,11 @@
       "rtl/edb_top_status.sv",
       "rtl/edb_top.sv",
       "tb/edb_tb_pkg.sv",
-      "tb/edb_cell_source.sv",
-      "tb/edb_flow_model.sv",
       "tb/edb_mac_model.sv",
-      "tb/edb_ring_agent.sv",
+      "tb/edb_cell_source.sv",
       "tb/edb_scoreboard.sv",
+      "tb/edb_flow_model.sv",
+      "tb/edb_ring_agent.sv",
       "tb/edb_tb.sv"
     ],
     "instance": "dut.u_lane0",
@@ -72,8 +72,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=cases"
-    ]
+      "+test=cases +cases=basic,filler,inject,mixed,swap_keep"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/edb_model.py",

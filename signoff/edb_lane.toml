@@ -1,6 +1,7 @@
 # Lane partition: sign-off configuration
 include = "signoff/edb_lane.limits.toml"
 design = "designs/edb_lane.json"
+patience = 6
 
 [files]
 synth = "build/edb_lane/results/asap7/edb_lane/base/1_2_yosys.v"

@@ -1,7 +1,7 @@
 # Top level: sign-off configuration
 include = "signoff/edb_top.limits.toml"
 design = "designs/edb_top.json"
-patience = 4
+patience = 6
 
 [files]
 synth = "build/edb_top/results/asap7/edb_top/base/1_2_yosys.v"
