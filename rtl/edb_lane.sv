@@ -36,8 +36,8 @@ module edb_lane
   logic [1:0] width;
   logic [2:0] index;
   logic inject;
-  logic [7:0] position_a;
-  logic [7:0] position_b;
+  logic [1:0][7:0] position_a;
+  logic [1:0][7:0] position_b;
   logic [WORDS_PER_CELL-1:0][STAGE_BITS-1:0] row_entry;
   logic [3:0] row_count;
   logic drain;

@@ -24,9 +24,11 @@ module edb_lane_input
   output logic [1:0]                                 width,
   output logic [2:0]                                 index,
   output logic                                       inject,
-  output logic [7:0]                                 position_a,
-  output logic [7:0]                                 position_b
+  output logic [1:0][7:0]                            position_a,
+  output logic [1:0][7:0]                            position_b
 );
+
+  logic position_slot;
 
   logic [WORDS_PER_CELL-1:0] word_clock;
 
@@ -68,11 +70,21 @@ module edb_lane_input
     inject <= inj_en;
   end
 
-  // Hold the injection positions until the next injection
+  // Queue the injection positions two deep. A cell taken in the cycle of a swap load can
+  // be armed while the load arms the lane again, so a second armed cell can reach staging
+  // before the first one's row 0 drains.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      position_slot <= 1'b0;
+    end else if (lane_take && inj_en) begin
+      position_slot <= ~position_slot;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (lane_take && inj_en) begin
-      position_a <= inj_pos_a;
-      position_b <= inj_pos_b;
+      position_a[position_slot] <= inj_pos_a;
+      position_b[position_slot] <= inj_pos_b;
     end
   end
 

@@ -636,6 +636,29 @@ module edb_tb;
     stop_feed();
     drain();
     check_empty(8'hff);
+
+    // Carry bucket levels through swaps onto the clip thresholds of eight single-lane ports,
+    // port p on lane p ^ 3. A read in slot 63 at an odd rate leaves an odd level, the next
+    // configuration reads it one step above its read threshold, and the last one steps it
+    // down through zero one read at a time.
+    cfg = '0;
+    for (int p = 0; p < PORTS; p++) add_port(cfg, p, 1, p ^ 3, 4095.0 / 4096.0, 2);
+    cfg.cal[63] = 8'hff;
+    configure(cfg);
+    feed_mask = 8'hff;
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) cfg.pace[p] = pace_entry(2.0 / 4096.0, 1);
+    calendar_all(cfg, 8'hff);
+    configure(cfg);
+    for (int p = 0; p < PORTS; p++) cfg.pace[p] = pace_entry(4095.0 / 4096.0, 1);
+    configure(cfg);
+    note($sformatf("port 0 level %0d/4096 after the last swap", model.level[0]));
+    wait_core(600);
+    note($sformatf("levels taken through zero, %0d words checked", scoreboard.words_checked));
+
+    stop_feed();
+    drain();
+    check_empty(8'hff);
   endtask
 
   // Calendar masks that name ports in some slots only
@@ -977,6 +1000,49 @@ module edb_tb;
     for (int c = 0; c < 400; c++) source.push(next_cell($urandom_range(4)));
     drain();
     check_ecc_counters();
+
+    // one port of eight lanes, so that one cell uses every armed lane
+    cfg = '0;
+    add_port(cfg, 0, 8, 0, 8.0, 16);
+    calendar_all(cfg, 8'h01);
+    configure(cfg);
+
+    // Arm every lane and let it wait a whole round, then offer its cell in the cycle of the
+    // next load and another cell right behind it. The load arms every lane again, so both
+    // cells are armed, and each must keep the positions it was armed with.
+    cfg.inject = {8'd0, 8'd20, 8'd100, 8'hff};
+    ring.write_config(cfg);
+    swap();
+    cfg.inject = {8'd0, 8'd200, 8'd7, 8'hff};
+    ring.write_config(cfg);
+    swap(4, 40, 1'b0);
+    wait_until_cycle(model.load_cycle - 1);
+    source.push(make_cell(0, 1'b1, 1'b0, 128, random_data()));
+    source.push(make_cell(0, 1'b0, 1'b1, 128, random_data()));
+    poll_swap_idle();
+    drain();
+    if (source.last_accept[0] != model.last_load + 1) fail("bench: cells not taken in the load cycle and the next one");
+    note("cell taken in the load cycle kept the positions it was armed with");
+
+    // every single flip, A and B in turn, then every pair of check bits
+    for (int position = 0; position < 144; position++) begin
+      if (position % 2 == 0) inject_every_lane(cfg, position, 255);
+      else inject_every_lane(cfg, 255, position);
+      if (position % 48 == 47) note($sformatf("single flips up to bit %0d checked", position));
+    end
+    for (int a = 135; a < 144; a++) begin
+      for (int b = a + 1; b < 144; b++) inject_every_lane(cfg, a, b);
+    end
+    drain();
+    check_ecc_counters();
+  endtask
+
+  // Arm every lane of the eight-lane port 0 with one injection and send it a cell
+  task automatic inject_every_lane(inout config_t cfg, input int position_a, input int position_b);
+    cfg.inject = {8'd0, 8'(position_b), 8'(position_a), 8'hff};
+    ring.write_config(cfg);
+    swap();
+    source.push(make_cell(0, 1'b1, 1'b1, 128, random_data()));
   endtask
 
   // Register ring frames
