@@ -77,6 +77,25 @@ $(LANE_BUILD)/cts.done: $(LANE_BUILD)/stamps/cts.in
 	touch $@
 lane-cts: $(LANE_BUILD)/cts.done
 
+# Lane global routing
+LANE_grt_INPUTS = $(LANE_BUILD)/stamps/cts.in
+$(LANE_BUILD)/stamps/grt.in: | $(LANE_BUILD)/cts.done
+$(LANE_BUILD)/grt.done: $(LANE_BUILD)/stamps/grt.in
+	$(LANE_FLOW) do-5_1_grt
+	touch $@
+lane-grt: $(LANE_BUILD)/grt.done
+
+# Lane detailed routing, fill and the final database and GDS
+LANE_route_INPUTS = $(LANE_BUILD)/stamps/grt.in
+$(LANE_BUILD)/stamps/route.in: | $(LANE_BUILD)/grt.done
+$(LANE_BUILD)/route.done: $(LANE_BUILD)/stamps/route.in
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+lane-route: $(LANE_BUILD)/route.done
+
+.PHONY: lane-grt lane-route
+
 # Lane abstract for the top, a timing view per corner in a session of its own
 LANE_ABSTRACT_SOURCE ?= 4_cts
 LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
