@@ -28,7 +28,10 @@ module edb_lane_input
   output logic [1:0][7:0]                            position_b
 );
 
-  logic position_slot;
+  logic       position_slot;
+  logic       position_load;
+  logic [7:0] held_a;
+  logic [7:0] held_b;
 
   logic [WORDS_PER_CELL-1:0] word_clock;
 
@@ -70,21 +73,29 @@ module edb_lane_input
     inject <= inj_en;
   end
 
-  // Queue the injection positions two deep. A cell taken in the cycle of a swap load can
-  // be armed while the load arms the lane again, so a second armed cell can reach staging
-  // before the first one's row 0 drains.
+  // Hold the positions of every cycle, so that lane_take drives only the word gates
+  always_ff @(posedge core_clk) begin
+    held_a <= inj_pos_a;
+    held_b <= inj_pos_b;
+  end
+
+  // Queue the injection positions two deep, one cycle after the take. A cell taken in the
+  // cycle of a swap load can be armed while the load arms the lane again, so a second armed
+  // cell can reach staging before the first one's row 0 drains.
+  assign position_load = take && inject;
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       position_slot <= 1'b0;
-    end else if (lane_take && inj_en) begin
+    end else if (position_load) begin
       position_slot <= ~position_slot;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (lane_take && inj_en) begin
-      position_a[position_slot] <= inj_pos_a;
-      position_b[position_slot] <= inj_pos_b;
+    if (position_load) begin
+      position_a[position_slot] <= held_a;
+      position_b[position_slot] <= held_b;
     end
   end
 
