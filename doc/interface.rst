@@ -112,8 +112,8 @@ Cell bus
 --------
 
 A cell for port p is transferred in every cycle in which ``cell_valid`` is high and
-``cell_ready[p]`` is high, with ``p = cell_port``. ``cell_ready`` comes from a register and
-does not depend on ``cell_valid`` or ``cell_port`` in the same cycle. A cell offered to a
+``cell_ready[p]`` is high, with ``p = cell_port``. ``cell_ready`` is formed from registers alone and
+does not depend on any input in the same cycle. A cell offered to a
 port whose ready bit is low is not taken, and the source may hold it or offer another cell
 to another port in the next cycle.
 
@@ -133,13 +133,13 @@ its word position unchanged, whatever its byte count.
 ``cell_ready[p]`` is high in cycle y only when all of the following hold:
 
 * no core reset is in force,
+* the previous cycle did not end with a swap load,
 * port p owns lanes in the active lane map,
 * for every lane l of port p, ``S(l) - min(S(l), 1) + 8/n <= STAGE_DEPTH`` and
   ``T(l) + 8/n <= 128``,
 
 where ``S(l)`` and ``T(l)`` are the lane's staging and total counts at the end of cycle y-1,
-defined in the section on occupancy. In the first cycle after a swap load, port p's lanes and
-lane count are those of the newly loaded map. The test assumes a full cell, because the size of
+defined in the section on occupancy. The test assumes a full cell, because the size of
 the next cell is not known. It is exact: ``cell_ready[p]`` is high whenever the three
 conditions hold. With ``STAGE_DEPTH`` at 12, a single-lane port accepts a second full cell
 four cycles after the first.
@@ -248,8 +248,9 @@ The active configuration holds an injection lane mask and two bit positions, A a
 positions A and B of its row-0 entry inverted as the entry is written into the FIFO, and
 the top then clears lane l's bit. A position of 144 or more inverts nothing, so one
 injection inverts one bit when B is 144 or more, and none when A equals B. The mask arms
-only through a swap, and stays armed until used or cleared by a core reset. Because swaps are
-at least 64 cycles apart, a lane never holds two armed entries in staging at once.
+only through a swap, and stays armed until used or cleared by a core reset. A lane that takes
+its armed cell in the cycle of a swap load is armed again by that load, so two armed cells
+can follow each other closely. Each keeps the positions that were active when it was taken.
 
 Register ring
 -------------

@@ -43,9 +43,10 @@ and the top returns that credit itself.
 The lanes return no occupancy status. The top keeps an exact copy of each lane's
 staging and FIFO counts from the cells it accepts and the reads it issues, and derives both
 ``cell_ready`` and the read decision from them. A cell is counted in the cycle it is accepted
-at the pins. ``cell_ready`` comes from a register whose next value is chosen at the end of
-each cycle between two values computed from the counts, one assuming that the cell now at the
-pins is taken and one assuming it is not. A cell that comes early therefore waits at the
+at the pins. The fit tests are computed ahead from the counts for every cell size, and they are
+registered together with the size and port of the cell now at the pins. ``cell_ready`` is
+then a short selection among those registers, so it depends on no input in its own cycle and
+the pins only drive registers. A cell that comes early therefore waits at the
 pins and is never lost.
 
 The calendar masks, lane map, rates, bursts and injection mask are written over the register
@@ -228,6 +229,8 @@ cell bus pin to landing register        889 - 400 = 489 ps, 464 ps after uncerta
 ``cell_ready`` register to pin          489 ps, 464 ps after uncertainty
 top launch to lane input register       one cycle, lane input delay 0.60 ns, so the
                                         lane takes 264 ps (``core_rst`` included)
+hold at the lane's north inputs         the top keeps each north input stable for 60 ps
+                                        after the clock (lane input delay -min 0.06 ns)
 lane output register to ``mac_word``    lane output delay 0.70 ns, so the lane takes
                                         164 ps
 lane flags to the lane's north pins     lane output delay 0.60 ns, so the lane takes

@@ -174,6 +174,7 @@ class Core:
     def clear(self):
         self.config = Config()
         self.ports = self.config.ownership()
+        self.loaded = False
         self.staging = [0] * LANES
         self.readable = [0] * LANES
         self.entries = [deque() for _ in range(LANES)]
@@ -229,7 +230,8 @@ class Core:
         if reset:
             self.clear()
             return output
-        output.ready = self.ready_mask()
+        output.ready = 0 if self.loaded else self.ready_mask()
+        self.loaded = False
 
         # decide reads
         read_lanes = [0] * LANES
@@ -309,6 +311,7 @@ class Core:
             if shadow is None:
                 raise ValueError("swap load without a shadow configuration")
             self.load(shadow)
+            self.loaded = True
             self.acknowledge = True
         elif self.acknowledge and not request:
             self.acknowledge = False

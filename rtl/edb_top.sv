@@ -77,13 +77,9 @@ module edb_top
   logic [LANES-1:0]                       inject_mask;
   logic [7:0]                             inject_position_a;
   logic [7:0]                             inject_position_b;
-  logic [PORTS-1:0][LANES-1:0]            next_port_lanes;
-  logic [PORTS-1:0]                       next_port_valid;
-  logic [LANES-1:0][1:0]                  next_lane_width;
 
   // Write side
   logic [LANES-1:0]                       take;
-  logic [2:0]                             last_word;
   logic [1023:0]                          bus_data;
   logic                                   bus_start;
   logic                                   bus_end;
@@ -96,7 +92,7 @@ module edb_top
   logic [7:0]                             bus_position_b;
 
   // Read side
-  logic                                   slot_last;
+  logic                                   last_slot_next;
   logic                                   load;
   logic [LANES-1:0]                       readable;
   logic [LANES-1:0]                       read;
@@ -190,7 +186,7 @@ module edb_top
     .clk                  (core_clk),
     .rst                  (core_rst),
     .scan_en              (scan_en),
-    .slot_last            (slot_last),
+    .last_slot_next       (last_slot_next),
     .swap_request         (swap_request),
     .swap_ack             (swap_ack),
     .load                 (load),
@@ -218,10 +214,7 @@ module edb_top
     .lane_index           (lane_index),
     .inject_mask          (inject_mask),
     .inject_position_a    (inject_position_a),
-    .inject_position_b    (inject_position_b),
-    .next_port_lanes      (next_port_lanes),
-    .next_port_valid      (next_port_valid),
-    .next_lane_width      (next_lane_width)
+    .inject_position_b    (inject_position_b)
   );
 
   // Landing register and lane lookup
@@ -236,14 +229,12 @@ module edb_top
     .cell_end         (cell_end),
     .cell_bytes       (cell_bytes),
     .cell_ready       (cell_ready),
-    .port_lanes       (port_lanes),
+    .take             (take),
     .lane_width       (lane_width),
     .lane_index       (lane_index),
     .inject_mask      (inject_mask),
     .inject_position_a(inject_position_a),
     .inject_position_b(inject_position_b),
-    .take             (take),
-    .last_word        (last_word),
     .bus_data         (bus_data),
     .bus_start        (bus_start),
     .bus_end          (bus_end),
@@ -258,18 +249,20 @@ module edb_top
 
   // Occupancy and cell_ready
   edb_top_occupancy u_occupancy (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .take           (take),
-    .last_word      (last_word),
-    .lane_width     (lane_width),
-    .next_port_lanes(next_port_lanes),
-    .next_port_valid(next_port_valid),
-    .next_lane_width(next_lane_width),
-    .read           (read),
-    .cell_ready     (cell_ready),
-    .readable       (readable),
-    .empty          (empty)
+    .clk       (core_clk),
+    .rst       (core_rst),
+    .cell_valid(cell_valid),
+    .cell_port (cell_port),
+    .cell_bytes(cell_bytes),
+    .load      (load),
+    .port_lanes(port_lanes),
+    .port_valid(port_valid),
+    .lane_width(lane_width),
+    .read      (read),
+    .cell_ready(cell_ready),
+    .take      (take),
+    .readable  (readable),
+    .empty     (empty)
   );
 
   // Calendar, buckets and credits
@@ -289,7 +282,7 @@ module edb_top
     .readable       (readable),
     .mac_credit     (mac_credit),
     .rd_filler      (rd_filler),
-    .slot_last      (slot_last),
+    .last_slot_next (last_slot_next),
     .read           (read),
     .rd_en          (rd_en)
   );

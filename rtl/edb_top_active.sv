@@ -6,7 +6,7 @@ module edb_top_active
   input  logic                             clk,
   input  logic                             rst,
   input  logic                             scan_en,
-  input  logic                             slot_last,
+  input  logic                             last_slot_next,
   input  logic                             swap_request,
   output logic                             swap_ack,
   output logic                             load,
@@ -36,14 +36,12 @@ module edb_top_active
   output logic [LANES-1:0][2:0]            lane_index,
   output logic [LANES-1:0]                 inject_mask,
   output logic [7:0]                       inject_position_a,
-  output logic [7:0]                       inject_position_b,
-
-  output logic [PORTS-1:0][LANES-1:0]      next_port_lanes,
-  output logic [PORTS-1:0]                 next_port_valid,
-  output logic [LANES-1:0][1:0]            next_lane_width
+  output logic [7:0]                       inject_position_b
 );
 
   logic swap_request_sync;
+  logic swap_ack_next;
+  logic load_armed;
   logic active_clk;
 
   // Synchronize the swap request
@@ -57,13 +55,24 @@ module edb_top_active
   );
 
   // Load at the calendar wrap and acknowledge until the request falls
-  assign load = slot_last && swap_request_sync && !swap_ack && !rst;
+  assign load = load_armed && swap_request_sync;
+  assign swap_ack_next = load || (swap_ack && swap_request_sync);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       swap_ack <= 1'b0;
     end else begin
-      swap_ack <= load || (swap_ack && swap_request_sync);
+      swap_ack <= swap_ack_next;
+    end
+  end
+
+  // Arm the load in slot 62, so that its wide fan-out starts at two registers and not at the slot counter.
+  // A load in a reset cycle is harmless, because every register that it steers gives the reset priority.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_armed <= 1'b0;
+    end else begin
+      load_armed <= last_slot_next && !swap_ack_next;
     end
   end
 
@@ -115,10 +124,5 @@ module edb_top_active
       inject_mask <= inject_mask & ~take;
     end
   end
-
-  // Present the map of the next cycle to the cell_ready logic
-  assign next_port_lanes = load ? shadow_port_lanes : port_lanes;
-  assign next_port_valid = load ? shadow_port_valid : port_valid;
-  assign next_lane_width = load ? shadow_lane_width : lane_width;
 
 endmodule

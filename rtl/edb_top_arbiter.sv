@@ -18,7 +18,7 @@ module edb_top_arbiter
   input  logic [LANES-1:0]                 readable,
   input  logic [LANES-1:0]                 mac_credit,
   input  logic [LANES-1:0]                 rd_filler,
-  output logic                             slot_last,
+  output logic                             last_slot_next,
   output logic [LANES-1:0]                 read,
   output logic [LANES-1:0]                 rd_en
 );
@@ -39,7 +39,8 @@ module edb_top_arbiter
     end
   end
 
-  assign slot_last = slot == SLOT_BITS'(CAL_SLOTS - 1);
+  // Tell the swap logic one cycle ahead of slot 63
+  assign last_slot_next = slot == SLOT_BITS'(CAL_SLOTS - 2);
 
   // Look up the mask one slot ahead, from the new calendar after a swap
   always_ff @(posedge clk) begin
@@ -52,7 +53,7 @@ module edb_top_arbiter
     end
   end
 
-  // Decide each port named in the slot
+  // Decide each port named in the slot from registered flags only
   assign lane_ok = readable & available;
 
   always_comb begin

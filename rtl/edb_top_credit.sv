@@ -17,6 +17,8 @@ module edb_top_credit
   logic [CREDIT_BITS-1:0] returned;
   logic [CREDIT_BITS-1:0] kept;
   logic [CREDIT_BITS-1:0] spent;
+  logic                   available_kept;
+  logic                   available_spent;
 
   // Capture the MAC pin and the lane's filler flag
   always_ff @(posedge clk) begin
@@ -29,16 +31,21 @@ module edb_top_credit
   assign kept = (returned > CREDIT_BITS'(CREDITS)) ? CREDIT_BITS'(CREDITS) : returned;
   assign spent = (returned > CREDIT_BITS'(CREDITS + 1)) ? CREDIT_BITS'(CREDITS) : returned - 1'b1;
 
+  // Keep the credit flag beside the count, for both read outcomes
+  assign available_kept = returned != '0;
+  assign available_spent = returned > CREDIT_BITS'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= CREDIT_BITS'(CREDITS);
+      available <= 1'b1;
     end else begin
       count <= read ? spent : kept;
+      available <= read ? available_spent : available_kept;
     end
   end
 
-  assign available = count != '0;
-
   assert property (@(posedge clk) disable iff (rst) count <= CREDIT_BITS'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst) available == (count != '0));
 
 endmodule

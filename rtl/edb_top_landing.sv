@@ -15,15 +15,12 @@ module edb_top_landing
   input  logic [7:0]                      cell_bytes,
   input  logic [PORTS-1:0]                cell_ready,
 
-  input  logic [PORTS-1:0][LANES-1:0]     port_lanes,
+  input  logic [LANES-1:0]                take,
   input  logic [LANES-1:0][1:0]           lane_width,
   input  logic [LANES-1:0][2:0]           lane_index,
   input  logic [LANES-1:0]                inject_mask,
   input  logic [7:0]                      inject_position_a,
   input  logic [7:0]                      inject_position_b,
-
-  output logic [LANES-1:0]                take,
-  output logic [2:0]                      last_word,
 
   output logic [WORDS_PER_CELL*WORD_BITS-1:0] bus_data,
   output logic                            bus_start,
@@ -41,13 +38,11 @@ module edb_top_landing
   logic       full_size;
   logic       landing_clk;
 
-  // Accept the cell and find the lanes of its port
+  // Accept the cell
   assign accept = cell_valid && cell_ready[cell_port];
-  assign take = accept ? port_lanes[cell_port] : '0;
 
   // Take a byte count of 0 or above 128 as a full cell
   assign full_size = (cell_bytes == 8'd0) || (cell_bytes > 8'd128);
-  assign last_word = full_size ? 3'd7 : cell_bytes[6:4] - {2'd0, cell_bytes[3:0] == 4'd0};
 
   // Land the cell and its lane controls together
   edb_clock_gate u_landing_gate (

@@ -213,7 +213,8 @@ module edb_flow_model;
     slot = slot_of(cycle);
 
     // cell_ready
-    for (int p = 0; p < PORTS; p++) expect_ready[p] = ready_rule(p);
+    // cell_ready is low in the cycle after a swap load
+    for (int p = 0; p < PORTS; p++) expect_ready[p] = (last_load == cycle - 1) ? 1'b0 : ready_rule(p);
     if (!skip_ready && expect_ready != rec_ready[i]) begin
       ready_mismatches++;
       for (int p = 0; p < PORTS; p++) begin

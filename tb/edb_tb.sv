@@ -231,19 +231,20 @@ module edb_tb;
       end
     end
 
-    // fix the reset lag from the first swap: cell_ready rises in slot 0
+    // fix the reset lag from the first swap: cell_ready rises in slot 1, after the cycle
+    // that follows a load
     if (lag_check >= 0 && !lag_known) begin
-      if (y == lag_check + 1 && ready != 8'd0) begin
+      if (y == lag_check + 2 && ready != 8'd0) begin
         lag_known = 1'b1;
         note($sformatf("first swap loaded at the end of cycle %0d, reset lag %0d cycles", lag_check, reset_lag));
-      end else if (y == lag_check + 2) begin
+      end else if (y == lag_check + 3) begin
         if (ready != 8'd0) begin
           reset_lag = 3;
           model.slot_zero = model.slot_zero + 1;
           if (model.load_cycle == lag_check) model.load_cycle = lag_check + 1;
           note($sformatf("first swap loaded at the end of cycle %0d, reset lag 3 cycles", lag_check + 1));
         end else begin
-          fail($sformatf("cell_ready did not rise one or two cycles after the swap load due in cycle %0d",
+          fail($sformatf("cell_ready did not rise two or three cycles after the swap load due in cycle %0d",
                          lag_check));
         end
         lag_known = 1'b1;
@@ -1021,7 +1022,7 @@ module edb_tb;
     source.push(make_cell(0, 1'b0, 1'b1, 128, random_data()));
     poll_swap_idle();
     drain();
-    if (source.last_accept[0] != model.last_load + 1) fail("bench: cells not taken in the load cycle and the next one");
+    if (source.last_accept[0] != model.last_load + 2) fail("bench: cells not taken in the load cycle and the first cycle after the bubble");
     note("cell taken in the load cycle kept the positions it was armed with");
 
     // every single flip, A and B in turn, then every pair of check bits

@@ -79,3 +79,18 @@ class ReadyTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class LoadBubbleTest(unittest.TestCase):
+    def test_ready_low_after_load(self):
+        core = Core()
+        shadow = Core().config.copy()
+        shadow.lane_map[0] = 1 | 3 << 1
+        readies = []
+        for _ in range(70):
+            request = core.slot == 63 and not core.acknowledge
+            readies.append((core.slot, core.step(request=request, shadow=shadow).ready))
+        print(f"cell_ready around the load: {readies[62:67]}")
+        self.assertEqual(readies[63], (63, 0))
+        self.assertEqual(readies[64], (0, 0))
+        self.assertEqual(readies[65], (1, 1))
