@@ -102,10 +102,12 @@ LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
 LANE_ABSTRACT_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/edb_lane/abstract.tcl \
   EDB_ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) EDB_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT))
 lane-abstract: $(LANE_BUILD)/$(if $(filter 3_%,$(LANE_ABSTRACT_SOURCE)),place,cts).done
-	rm -f $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_slow.lib $(LANE_ABSTRACT)/edb_lane_fast.lib
+	rm -f $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_*.lib
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
-	@ls $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_slow.lib $(LANE_ABSTRACT)/edb_lane_fast.lib
+	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
+	@ls $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_slow.lib $(LANE_ABSTRACT)/edb_lane_fast.lib \
+	  $(LANE_ABSTRACT)/edb_lane_typical.lib
 
 # Lane picture of the placed database
 lane-picture: $(LANE_BUILD)/place.done

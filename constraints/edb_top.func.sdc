@@ -68,8 +68,22 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[35]}]
 
 # Crossings between core_clk and ring_clk
 # Every crossing goes through a two-flop synchronizer or is held stable under a four-phase handshake,
-# so it is bounded to one core period without clock latency and has no hold check.
+# so it is bounded without clock latency and has no hold check.
+# Core to ring: the lane-empty flags and the handshake signals into synchronizers, and the ECC
+# snapshot, held while the ring side copies it. One core period bounds them.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 889
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 889
+
+# Ring to core: the swap request into its synchronizer, and the shadow configuration with the
+# values decoded from it, which the core loads into the active copy. Shadow writes end at least
+# one ring cycle before the request rises and are refused until the acknowledge falls, and the
+# core loads two or more cycles after it sees the request, so one ring period bounds them.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 4000
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Scan data ports in functional mode
+# scan_en is held at 0 here, and every scan flop's SE pin is driven from scan_en alone, so no
+# flop takes its SI pin and the chains' ports carry no functional data. Their setup is timed in
+# the shift mode; their hold stays checked here.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -24,7 +24,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "edb_lane"
 lef = "build/edb_lane/abstract/edb_lane.lef"
 gds = "build/edb_lane/results/asap7/edb_lane/base/6_final.gds"
-lib = { slow = "build/edb_lane/abstract/edb_lane_slow.lib", fast = "build/edb_lane/abstract/edb_lane_fast.lib" }
+lib = { slow = "build/edb_lane/abstract/edb_lane_slow.lib", typical = "build/edb_lane/abstract/edb_lane_typical.lib", fast = "build/edb_lane/abstract/edb_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -9,6 +9,8 @@ file mkdir $folder
 read_db $::env(RESULTS_DIR)/$source.odb
 if {$corner eq "slow"} {
   set libraries $::env(SLOW_LIB_FILES)
+} elseif {$corner eq "typical"} {
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
 } else {
   set libraries $::env(FAST_LIB_FILES)
 }

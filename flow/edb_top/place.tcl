@@ -74,3 +74,74 @@ foreach inst [$block getInsts] {
   fix_lane_flops $block $::env(EDB_CREDIT_FLOPS) $lane $x [expr {$core_bottom + 2 * $row_height}]
 }
 puts "Placement: read enable and credit capture flops fixed at their lanes"
+
+# Fix the arbiter's and the cell_ready logic's flops in a block under the cell bus controls.
+# Without this the shadow copy at the west end pulls them 150 to 300 um west of the control pins
+# and of the middle lane.
+set die [$block getDieArea]
+set centre [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set span $::env(EDB_CENTRE_SPAN)
+
+# Rows that cross the block, top first
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [ord::microns_to_dbu $core_top] && [$box xMin] <= [ord::microns_to_dbu [expr {$centre - $span / 2}]] &&
+      [$box xMax] >= [ord::microns_to_dbu [expr {$centre + $span / 2}]]} {
+    lappend rows [list [$box yMin] $row]
+  }
+}
+set rows [lsort -integer -decreasing -index 0 $rows]
+
+# Flops to hold, by name
+set members {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(EDB_CENTRE_FLOPS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend members [$inst getName]
+      break
+    }
+  }
+}
+if {![llength $members]} {
+  utl::error FLW 944 "No flop matches EDB_CENTRE_FLOPS."
+}
+set start [ord::microns_to_dbu [expr {$core_left + round(($centre - $span / 2 - $core_left) / $site_width) * $site_width}]]
+set limit [expr {$start + [ord::microns_to_dbu $span]}]
+set site [ord::microns_to_dbu $site_width]
+
+# Fill the rows from the second one down, stepping over taps.
+# The top row is left to the input buffers of the control pins.
+set row_index 1
+set left $start
+foreach name [lsort -dictionary $members] {
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  set placed 0
+  while {!$placed} {
+    if {$left + $width > $limit} {
+      incr row_index
+      set left $start
+    }
+    if {$row_index >= [llength $rows]} {
+      utl::error FLW 945 "The centre block runs out of rows."
+    }
+    lassign [lindex $rows $row_index] bottom row
+    set top [expr {$bottom + [ord::microns_to_dbu $row_height]}]
+    set placed 1
+    foreach box $fixed {
+      if {[$box xMin] < $left + $width && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+        set left [expr {[$box xMax] + $site}]
+        set placed 0
+        break
+      }
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  lappend fixed [$inst getBBox]
+  set left [expr {$left + $width}]
+}
+puts [format "Placement: %d arbiter and cell_ready flops fixed in %d rows at %.1f um" [llength $members] $row_index $centre]

@@ -77,3 +77,10 @@ top-check-bad: $(TOP_BUILD)/place.done
 	else \
 	  echo "the top check failed on the bad floorplan, as it must"; \
 	fi
+
+# Top picture of the placed database
+.PHONY: top-picture
+top-picture: $(TOP_BUILD)/place.done
+	EDB_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_placed.boxes \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_placed.boxes $(TOP_BUILD)/top_placed.png 1800 320
