@@ -177,4 +177,5 @@ ci: check-lock model
 
 .PHONY: ci-flow
 ci-flow: lane-ci lane-early
+	$(MAKE) lane-abstract
 	$(MAKE) top-early
