@@ -16,7 +16,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LANE_BUILD = build/edb_lane
 LANE_RESULTS = $(LANE_BUILD)/results/asap7/edb_lane/base
-LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages run one at a time, also under make -j, since they share result files
+LANE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edb_lane/config.mk \
   WORK_HOME=$(CURDIR)/$(LANE_BUILD) \
   LANE_RTL="$(abspath $(LANE_RTL))" \

@@ -8,7 +8,7 @@ LANE_ABSTRACT_FILES = $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_sl
 
 TOP_BUILD = build/edb_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edb_top/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   TOP_RTL="$(abspath $(TOP_RTL))" \
