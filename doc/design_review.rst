@@ -22,7 +22,7 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
      - serious
      - The lane reports each filler word it reads on ``rd_filler``, and the top returns
        that credit itself.
-     - Bench runs ``credits`` and ``workload``, RTL assertion on credits (planned)
+     - Bench runs ``credits`` and ``workload``, RTL assertion on credits
    * - DR2
      - A 2-lane port is offered a cell every cycle. ``cell_ready`` is registered from counts
        that miss the cells in flight, so six cells are accepted and staging needs 13
@@ -30,14 +30,14 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
      - serious
      - A cell is counted in the cycle it is accepted at the pins, and ``cell_ready`` is
        chosen late between two precomputed values.
-     - Bench run ``rates``, RTL assertion on staging (planned)
+     - Bench run ``rates``, RTL assertion on staging
    * - DR3
      - A request executed at hop 0 is forwarded with hop 0, so every later group executes
        it again and a read returns the last group's value.
      - serious
      - A node turns the request it executes into a response, and responses pass through
        unchanged.
-     - Bench run ``ring`` (planned)
+     - Bench run ``ring``
    * - DR4
      - A ring reset while a swap waits for slot 63 clears the shadow, and the core loads
        zeros or a mix of old and new values. A shadow write right after the request does
@@ -45,14 +45,14 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
      - serious
      - The shadow survives a ring reset, and shadow writes are refused while the request
        or the acknowledge is high. DR11 changed what a ring reset does to the pending request.
-     - Bench runs ``ring_reset`` and ``swap`` (planned)
+     - Bench runs ``ring_reset`` and ``swap``
    * - DR5
      - A core reset alone while the MAC holds 16 words of a lane. The credit count restarts
        at 16, and 32 words go into 16 MAC entries.
      - serious
      - The MAC's lane buffers and credit logic are reset with the core, as the Integration
        notes require. The bench's MAC model follows that rule.
-     - Bench run ``core_reset`` (planned)
+     - Bench run ``core_reset``
    * - DR6
      - Cell A for port 0 is at the pins in cycle c and cell B for port 1 in c+1. The lane
        controls pass one register more than the data, so lanes 0 to 3 take B's data under
@@ -60,13 +60,13 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
      - serious
      - The lane controls are computed from the pins and registered beside the landing
        register, so data and controls reach the lanes together.
-     - Bench runs ``workload`` and ``cases`` (planned)
+     - Bench runs ``workload`` and ``cases``
    * - DR7
      - The lane's north edge needs about 1,072 pins. At two M5 tracks a pin that is 103 um
        against a 100 um edge, and with M5 straps only about 830 fit.
      - serious
      - The pins alternate between M3 and M5 in a band that the supply straps stop short of.
-     - ``scripts/check_floorplan`` (pin sides and layers), the lane's placed run (planned)
+     - ``scripts/check_floorplan`` (pin sides and layers), the lane's placed runs lane-1 to lane-4
    * - DR8
      - The MAC output path, counted with the clock's insertion delay, misses its 309 ps by
        over 100 ps.
@@ -82,14 +82,14 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
        cycles, 72 Gb/s instead of 106 Gb/s.
      - minor
      - A burst limit below one row is raised to one row.
-     - Bench run ``pacing`` (planned)
+     - Bench run ``pacing``
    * - DR10
      - Three RAMs turned with their pins facing north or south are 100.8 um wide, more than
        the lane.
      - minor
      - The RAMs stand upright with their pin edges facing a vertical channel that holds the
        RAM registers.
-     - ``scripts/check_floorplan`` (macro orientation), the lane's placed run (planned)
+     - ``scripts/check_floorplan`` (macro orientation), the lane's placed runs lane-1 to lane-4
    * - DR11
      - A ring reset while a swap is pending clears the request and opens the shadow to writes
        again, while the core, which has already seen the request, still loads at slot 63. A
@@ -97,7 +97,7 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
      - serious
      - The core loads only if the synchronized request is still high at the end of slot 63,
        so a ring reset cancels a swap that has not been loaded.
-     - Bench runs ``ring_reset`` and ``swap`` (planned)
+     - Bench runs ``ring_reset`` and ``swap``
    * - DR12
      - A double error in the byte count of a stored word gives a word with bytes 0 and the
        error bit set. A MAC that skips words with bytes 0 drops it and never aborts the
@@ -105,7 +105,7 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
      - serious
      - A word with the error bit set is valid whatever its byte count. The MAC returns a
        credit for it, and the lane raises no ``rd_filler`` for it.
-     - Bench run ``ecc``, RTL assertion on credits (planned)
+     - Bench run ``ecc``, RTL assertion on credits
    * - DR13
      - A reset pin that falls close to a clock edge, fed asynchronously into flops with a
        synchronous reset, clears some of them in that cycle and the rest one cycle later. A
@@ -113,11 +113,11 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
      - serious
      - The reset synchronizers are plain flops that synchronize both edges, so every
        register sees its reset change only on a clock edge.
-     - Bench runs ``core_reset`` and ``ring_reset``, the top's sign-off run (planned)
+     - Bench runs ``core_reset`` and ``ring_reset``; the structure of the synchronizers is judged by the top's sign-off run (crossings), which has not run yet
    * - DR14
      - The active lane map after a core reset is undefined, so ``cell_ready`` and the
        striping of the first cells depend on the state before the reset.
      - serious
      - A core reset clears the active lane map, and ``cell_ready`` stays low until the next
        swap loads one.
-     - Bench run ``core_reset`` (planned)
+     - Bench run ``core_reset``

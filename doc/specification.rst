@@ -300,6 +300,11 @@ lanes). Split between M4 (48 nm pitch) and M6 (64 nm pitch) so that both fill th
 height, it needs 1,130 / (1 / 0.048 + 1 / 0.064) = 31 um of the north strip at full track use
 (estimate).
 
+The first placements measured these outlines. The lane's synthesized cells (20,979 at
+``STAGE_DEPTH`` 12) with its RAMs give a core of 100.008 x 83.700 um (8,371 um2) at 46%, and
+a lane die of 101.088 x 88.020 um (run lane-4). The top die is 888.678 x 154.170 um
+(137,007 um2), with 9.99 um channels, a 60 um north strip and a 6 um south strip (run top-5).
+
 **Lane north pins.** The lane has 1,072 north pins:
 
 =========================================================  =====
