@@ -41,7 +41,7 @@ filler word carries neither, so the lane reports each filler word it reads on ``
 and the top returns that credit itself.
 
 The lanes return no occupancy status. The top keeps an exact copy of each lane's
-staging and FIFO counts from the cells it accepts and the reads it issues, and derives both
+staging and FIFO counts from the cells it accepts and the reads it makes, and derives both
 ``cell_ready`` and the read decision from them. A cell is counted in the cycle it is accepted
 at the pins. The fit tests are computed ahead from the counts for every cell size, and they are
 registered together with the size and port of the cell now at the pins. ``cell_ready`` is

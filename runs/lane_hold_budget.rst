@@ -62,6 +62,6 @@ clocks and estimated wires at SS (setup) and FF (hold). They are not yet extract
 Still open
 ----------
 
-The 178 RAM inputs need about 50 ps of hold each, as the closing notes for the platform's
-RAMs lead one to expect. Flat timing across both levels has not been run, so the top's side
+The 178 RAM inputs need about 50 ps of hold each, because the RAM's Liberty gives every input
+a 50 ps hold time. Flat timing across both levels has not been run, so the top's side
 of the 60 ps budget is not yet checked.

@@ -1,4 +1,4 @@
-# Test helpers
+# Shared test support
 
 import sys
 from collections import deque
