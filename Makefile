@@ -134,7 +134,12 @@ lane-check-bad: $(LANE_BUILD)/place.done
 	  echo "check_floorplan failed on the bad floorplan, as it must"; \
 	fi
 
-lane-ci: lane-check lane-check-bad
+# The flow's stop checks must stop on each of four bad inputs
+.PHONY: lane-flow-checks-bad
+lane-flow-checks-bad: $(LANE_BUILD)/place.done
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/flow/checks_bad.tcl RUN_LOG_NAME_STEM=checks_bad
+
+lane-ci: lane-check lane-check-bad lane-flow-checks-bad
 
 lane-clean:
 	rm -rf $(LANE_BUILD)
