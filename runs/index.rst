@@ -108,3 +108,14 @@ Commits name the RTL and flow that a run used.
      - not routed
      - 27,402 placed, 3,822
      - :doc:`top_placement`
+   * - lane-5
+     - edb_lane
+     - this record's commit
+     - GDS
+     - +7.76 (final, flow's extraction)
+     - 0
+     - +3.19 (final)
+     - 0
+     - 0 router violations
+     - 52.6% final utilization
+     - :doc:`lane_route`
