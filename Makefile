@@ -182,6 +182,8 @@ ci: check-lock model
 	$(MAKE) -j4 --output-sync=target bench-top bench-lane mutants-top mutants-lane ci-flow
 
 .PHONY: ci-flow
+# The top's early check needs only the lane's pins and a timing view, so CI takes the
+# abstract from placement and skips the lane's clock tree.
 ci-flow: lane-ci lane-early
-	$(MAKE) lane-abstract
+	$(MAKE) lane-abstract LANE_ABSTRACT_SOURCE=3_place
 	$(MAKE) top-early

@@ -110,7 +110,7 @@ Commits name the RTL and flow that a run used.
      - :doc:`top_placement`
    * - lane-5
      - edb_lane
-     - this record's commit
+     - 9ca71b5
      - GDS
      - +7.76 (final, flow's extraction)
      - 0

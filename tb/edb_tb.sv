@@ -735,6 +735,8 @@ module edb_tb;
     longint load;
     logic [31:0] data;
     logic error;
+    int lane_two;
+    int lane_three;
     min_words = 10000;
     min_frames = 300;
 
@@ -829,6 +831,36 @@ module edb_tb;
     stop_feed();
     drain();
     check_empty(8'hff);
+
+    // Join lane 3 to lane 2 while lane 3 still holds a cell, then fill the pair with cells of
+    // one to four rows and no reads. Software must not move a lane that holds words, but the
+    // swap keeps the counts, so cell_ready must follow lane 3's count, which stays eight words
+    // above lane 2's. The cells are spaced so that staging is empty at each take and only the
+    // FIFO count can refuse the next cell. A core reset clears both lanes before the next size.
+    for (int rows = 1; rows <= 4; rows++) begin
+      cfg = '0;
+      add_port(cfg, 0, 1, 3, 8.0, 16);
+      configure(cfg);
+      source.push(make_cell(0, 1'b1, 1'b1, 128, random_data()));
+      wait_core(20);
+      cfg.map[0] = map_entry(2, 2);
+      configure(cfg);
+      for (int c = 0; c < 128 / rows; c++) begin
+        source.push(make_cell(0, 1'b1, 1'b1, 32 * rows, random_data()));
+        wait_core(8);
+      end
+      do wait_core(10); while (core_cycle < last_accept_cycle + 40);
+      lane_two = model.staging[2] + model.readable[2];
+      lane_three = model.staging[3] + model.readable[3];
+      note($sformatf("cells of %0d rows stopped with lane 2 at %0d words and lane 3 at %0d", rows, lane_two,
+                     lane_three));
+      if (lane_three != lane_two + 8 || lane_three + 4 <= FIFO_DEPTH) begin
+        fail($sformatf("cells of %0d rows: lanes 2 and 3 hold %0d and %0d words, expected lane 3 eight above and full",
+                       rows, lane_two, lane_three));
+      end
+      source.clear();
+      core_reset_pulse(12);
+    end
   endtask
 
   // Credit return for filler words
