@@ -21,6 +21,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+
+# The top's registers drive the other north inputs in this mode too, on the same clock tree,
+# and hold them for 60 ps after the clock as in the functional mode.
+set north_inputs [get_ports {bus_data[*] bus_start bus_end bus_bytes[*] lane_take lane_width[*] lane_index[*] rd_en core_rst inj_en inj_pos_a[*] inj_pos_b[*]}]
+set_input_delay {*}$outside -min 60 $north_inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -66,7 +66,7 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
        against a 100 um edge, and with M5 straps only about 830 fit.
      - serious
      - The pins alternate between M3 and M5 in a band that the supply straps stop short of.
-     - ``scripts/check_floorplan`` (pin sides and layers), the lane's placed runs lane-1 to lane-4
+     - ``scripts/check_floorplan`` (pin sides and layers), the lane runs lane-1 to lane-5 (routed clean in lane-5)
    * - DR8
      - The MAC output path, counted with the clock's insertion delay, misses its 309 ps by
        over 100 ps.
@@ -89,7 +89,7 @@ are runs of the ``edb_top`` testbench, and a cover marked planned does not exist
      - minor
      - The RAMs stand upright with their pin edges facing a vertical channel that holds the
        RAM registers.
-     - ``scripts/check_floorplan`` (macro orientation), the lane's placed runs lane-1 to lane-4
+     - ``scripts/check_floorplan`` (macro orientation), the lane runs lane-1 to lane-5 (routed clean in lane-5)
    * - DR11
      - A ring reset while a swap is pending clears the request and opens the shadow to writes
        again, while the core, which has already seen the request, still loads at slot 63. A

@@ -119,3 +119,14 @@ Commits name the RTL and flow that a run used.
      - 0 router violations
      - 52.6% final utilization
      - :doc:`lane_route`
+   * - lane-5 sign-off
+     - edb_lane
+     - 9ca71b5
+     - whole sign-off run
+     - +8.3 (extracted)
+     - 0
+     - -46 (shift mode)
+     - 0
+     - DRC and LVS passed
+     - 21,768 placed
+     - :doc:`lane_signoff_1`

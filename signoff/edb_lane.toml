@@ -33,10 +33,11 @@ output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# In shift mode too, the top holds the north inputs for 60 ps after the clock
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.06, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

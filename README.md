@@ -18,7 +18,7 @@ red. `runs/lane_placed.png` shows the placed lane of run lane-4.
 ## State
 
 The RTL, testbench, reference model, constraints and the flow through placement exist for both
-levels. Neither level is routed or signed off. The table gives each target against what has
+levels, and the lane is routed to GDS. Neither level is signed off. The table gives each target against what has
 been measured, with the run and commit that measured it. The runs are listed in
 `runs/index.rst`.
 
@@ -30,19 +30,22 @@ been measured, with the run and commit that measured it. The runs are listed in
 | Lane setup at SS, placement | WNS no worse than -45 ps | -24.4 ps (ideal clocks) | lane-4, 139b26b |
 | Lane setup at SS, after the clock tree | 0 ps | +0.56 ps (flow's estimate, not extracted) | lane-4, 139b26b |
 | Lane hold at FF, after the clock tree | 0 ps | +9.95 ps (flow's estimate, not extracted) | lane-4, 139b26b |
-| Lane global route overflow | none | none on M2 to M6 | lane-4, 139b26b |
+| Lane global route overflow | none | none on M2 to M6 | lane-5, 9ca71b5 |
+| Lane detailed route | no violation | 0 router violations, GDS written | lane-5, 9ca71b5 |
+| Lane setup and hold, final database | 0 ps | +7.76 ps and +3.19 ps (flow's report, both corners in one session) | lane-5, 9ca71b5 |
 | Top setup at SS, placement | WNS no worse than -45 ps | 0 (worst slack +47.7 ps, ideal clocks) | top-5, e6829c4 |
 | Channels between lanes | at most 12 um | 9.99 um | top-5, e6829c4 |
 | SLVT share | at most 35% of cells | lane 12.7%, top 4.4% | lane-4, top-5 |
 | Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, ff774fc |
 | Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane (bench's cycle model) | bench, ff774fc |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | mutants, ff774fc |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 8a4c67f |
 | Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | mutants, ff774fc |
+| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed, gatesim, ir (1.53% against 1%), clock slew (96.7 ps against 60) and record open; shift-mode hold (-46 ps) passed on a rerun after an SDC fix; DRC and LVS passed, setup +8.3 ps extracted | lane-5 sign-off, 9ca71b5 |
+| Coverage of the top's RTL (lines, branches) | 90%, 90% | 100%, 97.4% | coverage, e6829c4 |
 | Early sign-off (constraints) | SIGNOFF PARTIAL, no failure | lane on its placed database and top on its synthesized netlist, every check run passed | lane-4, top-5 |
 
-Open items: the top's clock tree, detailed routing and GDS at both levels (the lane's first
-detailed route stopped on RAM pin access), the whole sign-off runs, flat timing across both
-levels, the scan shift simulation, the four-state simulation, coverage and the RTL freeze. The
+Open items: the top's clock tree, routing and GDS, the whole sign-off runs, flat timing across
+both levels, the scan shift simulation, the four-state simulation and the RTL freeze. The
 shadow configuration is placed near the centre of the north strip, beside the decision logic
 that reads it, and not at the west end where the specification's floorplan puts it.
 
