@@ -132,9 +132,12 @@ west   Ring and test pins.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels, ``edb_top`` and ``edb_lane``, from their
-routed designs into ``build/handoff/``. They are build outputs and are not kept in the
-repository.
+The hand-off views of both levels, ``edb_top`` and ``edb_lane``, are built from their routed
+designs into ``build/handoff/``. They are build outputs and are not kept in the repository.
+The Makefile target that writes them is not there yet, and the top is not yet routed, so the
+table gives the views that the hand-off will hold. Today the lane's routed database, GDS and
+the flow's netlist and SPEF lie in the lane's flow results, and its LEF and Liberty (slow,
+typical and fast) come from ``make lane-abstract``.
 
 =========  ========================  ===============================================================
 View       File                      Contents
