@@ -86,11 +86,17 @@ module edb_lane_fifo
 
   // Check the occupancy that the top keeps. A request needs its word written by the end
   // of the cycle, and a write needs a slot whose read has already reached the RAM.
+  // The checks hold from the first reset on: before it the state is arbitrary, and a
+  // gate-level run starts from random values.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge core_clk) if (reset) reset_seen <= 1'b1;
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!read_request || (ADDRESS_BITS + 1)'(write_pointer + write_valid - read_pointer) inside {[1:FIFO_DEPTH]});
       assert (!write_valid || (ADDRESS_BITS + 1)'(write_pointer - read_pointer + read_enable) < (ADDRESS_BITS + 1)'(FIFO_DEPTH));
     end
   end
+`endif
 
 endmodule

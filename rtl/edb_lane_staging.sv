@@ -99,12 +99,18 @@ module edb_lane_staging
     end
   end
 
-  // Check that every cell brings a row and never overwrites a waiting entry
+  // Check that every cell brings a row and never overwrites a waiting entry. The checks hold
+  // from the first reset on: before it the state is arbitrary, and a gate-level run starts
+  // from random values.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge core_clk) if (reset) reset_seen <= 1'b1;
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!take || row_count != 4'd0);
       assert ((write_enable & valid & ~read_pointer) == '0);
     end
   end
+`endif
 
 endmodule

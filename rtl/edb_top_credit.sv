@@ -45,7 +45,13 @@ module edb_top_credit
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) count <= CREDIT_BITS'(CREDITS));
-  assert property (@(posedge clk) disable iff (rst) available == (count != '0));
+  // Check the count. It holds from the first reset on: before it the state is arbitrary,
+  // and a gate-level run starts from random values.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst) reset_seen <= 1'b1;
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) count <= CREDIT_BITS'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) available == (count != '0));
+`endif
 
 endmodule

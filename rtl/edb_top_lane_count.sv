@@ -133,10 +133,15 @@ module edb_top_lane_count
     end
   end
 
-  // Check the count invariants
-  assert property (@(posedge clk) disable iff (rst) stage_count <= 5'(STAGE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) total <= 9'(FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !read || readable);
-  assert property (@(posedge clk) disable iff (rst) readable == (readable_count != 8'd0));
+  // Check the count invariants. They hold from the first reset on: before it the state is
+  // arbitrary, and a gate-level run starts from random values.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst) reset_seen <= 1'b1;
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) stage_count <= 5'(STAGE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) total <= 9'(FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !read || readable);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) readable == (readable_count != 8'd0));
+`endif
 
 endmodule
