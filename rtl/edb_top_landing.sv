@@ -9,11 +9,9 @@ module edb_top_landing
 
   input  logic                            cell_valid,
   input  logic [WORDS_PER_CELL*WORD_BITS-1:0] cell_data,
-  input  logic [2:0]                      cell_port,
   input  logic                            cell_start,
   input  logic                            cell_end,
   input  logic [7:0]                      cell_bytes,
-  input  logic [PORTS-1:0]                cell_ready,
 
   input  logic [LANES-1:0]                take,
   input  logic [LANES-1:0][1:0]           lane_width,
@@ -34,20 +32,19 @@ module edb_top_landing
   output logic [7:0]                      bus_position_b
 );
 
-  logic       accept;
   logic       full_size;
   logic       landing_clk;
-
-  // Accept the cell
-  assign accept = cell_valid && cell_ready[cell_port];
 
   // Take a byte count of 0 or above 128 as a full cell
   assign full_size = (cell_bytes == 8'd0) || (cell_bytes > 8'd128);
 
   // Land the cell and its lane controls together
+  // The gate opens on cell_valid alone. Its clock pin sits at the root of the landing tree, so
+  // an enable that also looked up cell_ready[cell_port] missed the gating check. A cell that is
+  // not accepted lands too, but no lane takes it, since bus_take follows the accept decision.
   edb_clock_gate u_landing_gate (
     .clk        (clk),
-    .enable     (accept),
+    .enable     (cell_valid),
     .test_enable(scan_en),
     .gated_clk  (landing_clk)
   );
