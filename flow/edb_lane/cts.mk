@@ -8,3 +8,6 @@ export POST_CTS_TCL = $(EDB_COMMON_DIR)/post_cts.tcl
 # The hold buffers are barred from the other stages with the rest of the *xp* cells.
 export EDB_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export EDB_HOLD_BUFFER_PERCENT = 15
+
+# Each RAM gets a clock buffer of its own beside its clock pins
+export EDB_RAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
