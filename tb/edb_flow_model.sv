@@ -46,6 +46,9 @@ module edb_flow_model;
   longint read_mismatches = 0;
   longint ready_mismatches = 0;
 
+  // First read decision of each lane in the run
+  longint first_read [LANES];
+
   initial begin
     for (int i = 0; i < HISTORY; i++) begin
       rec_valid[i] = 1'b0;
@@ -55,6 +58,7 @@ module edb_flow_model;
       filler_add[i] = '0;
     end
     for (int p = 0; p < PORTS; p++) reads[p] = 0;
+    for (int l = 0; l < LANES; l++) first_read[l] = -1;
     load_config = '0;
     reset_state();
   end
@@ -253,6 +257,10 @@ module edb_flow_model;
         continue;
       end
       decide[p] = read_rule(p, slot);
+      if (decide[p]) begin
+        base = int'(map.base[p]);
+        for (int j = 0; j < width; j++) if (first_read[base + j] < 0) first_read[base + j] = cycle;
+      end
       taken[p] = unchecked ? (decide[p] | seen[p]) : seen[p];
       if (!unchecked && decide[p] != seen[p]) begin
         read_mismatches++;

@@ -122,9 +122,14 @@ module edb_tb;
   longint min_frames = 0;
   logic trace = 1'b0;
 
+  // Read latency: first word of each lane on the pins, after both resets are released
+  logic latency_armed = 1'b0;
+  longint first_word [LANES];
+
   initial begin
     for (int i = 0; i < HISTORY; i++) pin_history[i] = 1'b0;
     for (int p = 0; p < PORTS; p++) stall_cycles[p] = 0;
+    for (int l = 0; l < LANES; l++) first_word[l] = -1;
   end
 
   function automatic logic pin_at(longint cycle);
@@ -182,6 +187,9 @@ module edb_tb;
     // registers its reset input. From then until the pipeline refills the lanes must be zero.
     zero_only = (y >= last_fall + reset_lag + 3) && (last_rise < last_fall || y <= last_rise + reset_lag + 6);
     if (y >= 6) scoreboard.observe(pins, model.map, zero_only);
+    if (latency_armed) begin
+      for (int l = 0; l < LANES; l++) if (first_word[l] < 0 && pins[136*l +: 136] != '0) first_word[l] = y;
+    end
 
     // MAC model, reset by the core reset pin
     credit = mac.step(y, pins, !pin);
@@ -281,6 +289,7 @@ module edb_tb;
     core_reset_request = 1'b0;
     wait_ring(4);
     note("resets released");
+    latency_armed = 1'b1;
   endtask
 
   task automatic core_reset_pulse(input int length);
@@ -517,6 +526,15 @@ module edb_tb;
     if (errors > 0) begin
       note($sformatf("%0d word mismatches, %0d read decision mismatches, %0d cell_ready mismatches",
                      scoreboard.word_mismatches, model.read_mismatches, model.ready_mismatches));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (model.first_read[l] < 0 || first_word[l] < 0) begin
+        note($sformatf("read latency lane %0d: none, read decided in cycle %0d, first word in cycle %0d", l,
+                       model.first_read[l], first_word[l]));
+      end else begin
+        note($sformatf("read latency lane %0d: %0d cycles, read decided in cycle %0d, first word in cycle %0d", l,
+                       first_word[l] - model.first_read[l], model.first_read[l], first_word[l]));
+      end
     end
     $display("FIGURE cycles %0d", core_cycle);
     reason = "";
