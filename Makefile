@@ -98,12 +98,15 @@ lane-route: $(LANE_BUILD)/route.done
 .PHONY: lane-grt lane-route
 
 # Lane abstract for the top, a timing view per corner in a session of its own
-LANE_ABSTRACT_SOURCE ?= 4_cts
+# The routed lane gives the top its views, with the lane's GDS beside them for the top's merge.
+LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
-LANE_ABSTRACT_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/edb_lane/abstract.tcl \
-  EDB_ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) EDB_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT))
-lane-abstract: $(LANE_BUILD)/$(if $(filter 3_%,$(LANE_ABSTRACT_SOURCE)),place,cts).done
-	rm -f $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_*.lib
+LANE_ABSTRACT_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+  EDB_ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) EDB_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT)) \
+  EDB_TYPICAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+lane-abstract: $(LANE_BUILD)/$(if $(filter 3_%,$(LANE_ABSTRACT_SOURCE)),place,$(if $(filter 4_%,$(LANE_ABSTRACT_SOURCE)),cts,route)).done
+	rm -f $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_*.lib $(LANE_ABSTRACT)/edb_lane.gds
+	$(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/edb_lane.gds)
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
@@ -146,6 +149,9 @@ lane-clean:
 
 include flow/edb_top/top.mk
 
+# Sign-off scripts of the project's own, one file each
+include $(sort $(wildcard mk/*.mk))
+
 # Reference model: unit tests and the directed cases' expected output
 .PHONY: model model-cases check-lock bench-top bench-lane mutants-top mutants-lane top-early ci
 
@@ -187,3 +193,58 @@ ci: check-lock model
 ci-flow: lane-ci lane-early
 	$(MAKE) lane-abstract LANE_ABSTRACT_SOURCE=3_place
 	$(MAKE) top-early
+
+# Sign-off of both levels from the sources, then the project's own checks
+# Each sign-off run writes build/signoff/NAME, where the top's levels check finds the lane's run.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_LANE = build/signoff/edb_lane
+SIGNOFF_TOP = build/signoff/edb_top
+SIGNOFF_CHECKS = scan-sim scan-sim-bad fourstate fourstate-bad flat-timing flat-timing-bad targets targets-bad
+SIGNOFF_CHECK_VARS = FLAT_LANE_RUN=$(SIGNOFF_LANE) FLAT_TOP_RUN=$(SIGNOFF_TOP) \
+  TARGET_LANE_IR=$(SIGNOFF_LANE)/ir TARGET_TOP_IR=$(SIGNOFF_TOP)/ir
+
+.PHONY: signoff signoff-checks handoff
+signoff:
+	$(MAKE) lane-route
+	$(MAKE) lane-abstract
+	$(MAKE) top-route
+	@failed=""; \
+	signoff run signoff/edb_lane.toml || failed="$$failed edb_lane"; \
+	signoff run signoff/edb_top.toml || failed="$$failed edb_top"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every check ran; see each verdict above"
+
+# The project's own checks alone, on the last sign-off runs
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC
+HANDOFF = build/handoff
+TOP_VIEWS_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+  EDB_ABSTRACT_SOURCE=6_final EDB_ABSTRACT_DIR=$(abspath $(HANDOFF)/edb_top) \
+  EDB_TYPICAL_LIBS=$(abspath $(LANE_ABSTRACT))/edb_lane_typical.lib
+handoff: $(LANE_BUILD)/route.done $(TOP_BUILD)/route.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/edb_lane $(HANDOFF)/edb_top
+	$(MAKE) lane-abstract LANE_ABSTRACT=$(HANDOFF)/edb_lane
+	$(TOP_VIEWS_RUN) EDB_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(TOP_VIEWS_RUN) EDB_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	$(TOP_VIEWS_RUN) EDB_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=views_typical
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/edb_top/edb_top.gds
+	for level in edb_lane edb_top; do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/edb_common.sdc \
+	    $(HANDOFF)/$$level/ || exit 1; \
+	  for corner in SS TT FF; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$level.$$corner.spef || exit 1; \
+	  done; \
+	done
+	@ls -l $(HANDOFF)/edb_lane $(HANDOFF)/edb_top

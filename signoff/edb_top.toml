@@ -1,5 +1,5 @@
 # Top level: sign-off configuration
-include = "signoff/edb_top.limits.toml"
+include = ["signoff/edb_top.limits.toml", "signoff/edb_top.bumps.toml"]
 design = "designs/edb_top.json"
 patience = 6
 

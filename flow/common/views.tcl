@@ -1,4 +1,4 @@
-# Lane abstract views
+# Timing views and outline of a hardened level
 
 set corner $::env(EDB_ABSTRACT_CORNER)
 set source $::env(EDB_ABSTRACT_SOURCE)
@@ -10,7 +10,7 @@ read_db $::env(RESULTS_DIR)/$source.odb
 if {$corner eq "slow"} {
   set libraries $::env(SLOW_LIB_FILES)
 } elseif {$corner eq "typical"} {
-  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+  set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(EDB_TYPICAL_LIBS)]
 } else {
   set libraries $::env(FAST_LIB_FILES)
 }
@@ -30,17 +30,22 @@ rename ::set_driving_cell {}
 rename ::edb_set_driving_cell ::set_driving_cell
 source $::env(LAYER_PARASITICS_FILE)
 
-# Time the placed or built clock as it stands
+# Time the placed or built clock as it stands, on extracted parasitics once routed
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[string match 6_* $source]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view of this corner, and the outline once
-write_timing_model -library_name edb_lane_$corner -cell_name edb_lane $folder/edb_lane_$corner.lib
-puts "Abstract: $folder/edb_lane_$corner.lib from $source"
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+puts "Views: $folder/${design}_$corner.lib from $source"
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $folder/edb_lane.lef
-  puts "Abstract: $folder/edb_lane.lef from $source"
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+  puts "Views: $folder/$design.lef from $source"
 }

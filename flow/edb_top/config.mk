@@ -17,6 +17,7 @@ export SYNTH_BLACKBOXES = edb_lane
 export EDB_LANE_LEF = $(LANE_ABSTRACT)/edb_lane.lef
 export EDB_LANE_SLOW_LIB = $(LANE_ABSTRACT)/edb_lane_slow.lib
 export EDB_LANE_FAST_LIB = $(LANE_ABSTRACT)/edb_lane_fast.lib
+export EDB_LANE_GDS = $(LANE_ABSTRACT)/edb_lane.gds
 
 # Constraints
 export SDC_FILE = $(EDB_ROOT)/constraints/edb_top.func.sdc
@@ -81,3 +82,7 @@ export PLACE_DENSITY = 0.60
 # reads their whole area as overflow and inflates the top's cells without end.
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Later stages
+include $(EDB_TOP_DIR)/cts.mk
+include $(EDB_TOP_DIR)/route.mk

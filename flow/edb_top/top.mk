@@ -84,3 +84,39 @@ top-picture: $(TOP_BUILD)/place.done
 	EDB_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_placed.boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_placed.boxes $(TOP_BUILD)/top_placed.png 1800 320
+
+# Top clock tree, with hold repair
+TOP_cts_INPUTS = $(TOP_BUILD)/stamps/place.in flow/edb_top/cts.mk flow/common/post_cts.tcl
+$(TOP_BUILD)/stamps/cts.in: | $(TOP_BUILD)/place.done
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/stamps/cts.in
+	$(TOP_FLOW) do-cts
+	touch $@
+top-cts: $(TOP_BUILD)/cts.done
+
+# Top global routing
+TOP_grt_INPUTS = $(TOP_BUILD)/stamps/cts.in
+$(TOP_BUILD)/stamps/grt.in: | $(TOP_BUILD)/cts.done
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/stamps/grt.in
+	$(TOP_FLOW) do-5_1_grt
+	touch $@
+top-grt: $(TOP_BUILD)/grt.done
+
+# Top detailed routing, fill, the final database and the GDS with the lanes merged in
+TOP_route_INPUTS = $(TOP_BUILD)/stamps/grt.in flow/edb_top/route.mk flow/edb_top/final_report.tcl \
+  $(LANE_ABSTRACT)/edb_lane.gds
+$(TOP_BUILD)/stamps/route.in: | $(TOP_BUILD)/grt.done
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/stamps/route.in
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+top-route: $(TOP_BUILD)/route.done
+
+.PHONY: top-cts top-grt top-route
+
+# Bump feed points for sign-off's drop analysis, from the top's supply grid
+# Bumps stand on a 40 um grid with 16 um pads, VDD and VSS alternating.
+TOP_BUMPS = EDB_BUMP_PITCH=40 EDB_BUMP_PAD=16 EDB_BUMP_POINT_STEP=4
+.PHONY: top-bumps
+top-bumps: $(TOP_BUILD)/floorplan.done
+	$(TOP_BUMPS) EDB_BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb EDB_BUMP_TOML=signoff/edb_top.bumps.toml \
+	  openroad -no_init -no_splash -exit scripts/bumps.tcl

@@ -1,0 +1,20 @@
+# Top clock tree settings
+
+# The tree builder balances the lanes' clock pins by the insertion delay in their timing
+# view. The lane-side registers are held back and clocked from their lane's branch.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(EDB_TOP_DIR)/clock.tcl
+export POST_CTS_TCL = $(EDB_TOP_DIR)/post_cts.tcl
+export EDB_SIDE_FLOPS = u_arbiter.rd_en* u_arbiter.g_lane*.u_credit.mac_return*
+export EDB_LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export EDB_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# A delay buffer is added while it brings the arrival nearer its target, about 28 ps a step at SS
+export EDB_CLOCK_DELAY_STEP = 28
+
+# Hold repair
+# The hold buffers are barred from the other stages with the rest of the *xp* cells.
+export EDB_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export EDB_HOLD_BUFFER_PERCENT = 15
+# The endpoints that repair leaves at the top are port inputs with a narrow window between
+# hold and setup, so they get the smallest delay cell
+export EDB_HOLD_SPLIT_CELL = HB1xp67_ASAP7_75t_L
