@@ -97,16 +97,36 @@ lane-route: $(LANE_BUILD)/route.done
 
 .PHONY: lane-grt lane-route
 
+# Lane timing ECO on the routed database, written as its own flow variant
+# Repair at the clock tree saw wires from placement, and global routing and extraction read
+# the same paths about 25 ps worse, so the last setup misses are repaired on the routed lane.
+LANE_ECO_RESULTS = $(LANE_BUILD)/results/asap7/edb_lane/eco
+LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco EDB_ECO_SETUP_MARGIN=10 EDB_ECO_HOLD_MARGIN=3 EDB_ECO_THREADS=6
+LANE_eco_INPUTS = $(LANE_BUILD)/stamps/route.in flow/common/eco.tcl
+$(LANE_BUILD)/stamps/eco.in: | $(LANE_BUILD)/route.done
+$(LANE_BUILD)/eco.done: $(LANE_BUILD)/stamps/eco.in
+	rm -rf $(LANE_ECO_RESULTS)
+	mkdir -p $(LANE_ECO_RESULTS)
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/6_final.spef $(LANE_ECO_RESULTS)/
+	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+	$(LANE_ECO_FLOW) do-6_report do-gds
+	touch $@
+lane-eco: $(LANE_BUILD)/eco.done
+
+.PHONY: lane-eco
+
 # Lane abstract for the top, a timing view per corner in a session of its own
 # The routed lane gives the top its views, with the lane's GDS beside them for the top's merge.
 LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_ABSTRACT ?= $(LANE_BUILD)/abstract
-LANE_ABSTRACT_RUN = $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+LANE_ABSTRACT_RUN = $(LANE_FLOW) $(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),FLOW_VARIANT=eco) \
+  run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
   EDB_ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) EDB_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT)) \
   EDB_TYPICAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-lane-abstract: $(LANE_BUILD)/$(if $(filter 3_%,$(LANE_ABSTRACT_SOURCE)),place,$(if $(filter 4_%,$(LANE_ABSTRACT_SOURCE)),cts,route)).done
+lane-abstract: $(LANE_BUILD)/$(if $(filter 3_%,$(LANE_ABSTRACT_SOURCE)),place,$(if $(filter 4_%,$(LANE_ABSTRACT_SOURCE)),cts,eco)).done
 	rm -f $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_*.lib $(LANE_ABSTRACT)/edb_lane.gds
-	$(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),cp $(LANE_RESULTS)/6_final.gds $(LANE_ABSTRACT)/edb_lane.gds)
+	$(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ABSTRACT)/edb_lane.gds)
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=abstract_typical
@@ -238,9 +258,9 @@ handoff: $(LANE_BUILD)/route.done $(TOP_BUILD)/route.done
 	$(TOP_VIEWS_RUN) EDB_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 	$(TOP_VIEWS_RUN) EDB_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=views_typical
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/edb_top/edb_top.gds
+	cp $(LANE_ECO_RESULTS)/6_final.v $(HANDOFF)/edb_lane/edb_lane.v
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/edb_top/edb_top.v
 	for level in edb_lane edb_top; do \
-	  results=build/$$level/results/asap7/$$level/base; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/edb_common.sdc \
 	    $(HANDOFF)/$$level/ || exit 1; \
 	  for corner in SS TT FF; do \

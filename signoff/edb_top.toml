@@ -23,7 +23,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "edb_lane"
 lef = "build/edb_lane/abstract/edb_lane.lef"
-gds = "build/edb_lane/results/asap7/edb_lane/base/6_final.gds"
+gds = "build/edb_lane/results/asap7/edb_lane/eco/6_final.gds"
 lib = { slow = "build/edb_lane/abstract/edb_lane_slow.lib", typical = "build/edb_lane/abstract/edb_lane_typical.lib", fast = "build/edb_lane/abstract/edb_lane_fast.lib" }
 
 [[inserted]]
