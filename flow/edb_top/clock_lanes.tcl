@@ -46,18 +46,22 @@ proc edb_insert_buffer {master_name name feed loads x y} {
 }
 
 # Add delay buffers ahead of each driver until its load comes nearest its target arrival.
-# Each round puts in the buffers for the whole gap of every driver, and the gaps are measured
-# again after each round.
+# The first round adds one buffer to every driver that needs any. Each later round puts in as
+# many whole steps as fit in the gap, at the step that the driver's last round gave, and one
+# more where the gap is still over half a step.
 proc edb_delay_all {items} {
-  set step $::env(EDB_CLOCK_DELAY_STEP)
   set counts {}
-  for {set round 0} {$round < 6} {incr round} {
+  set steps {}
+  for {set round 0} {$round < 8} {incr round} {
     set added 0
+    set last {}
     foreach item $items {
       lassign $item driver target prefix probe
-      set gap [expr {$target - [edb_arrival $probe]}]
+      set arrival [edb_arrival $probe]
+      set step [expr {[dict exists $steps $probe] ? [dict get $steps $probe] : $::env(EDB_CLOCK_DELAY_STEP)}]
+      set gap [expr {$target - $arrival}]
       if {$gap <= $step / 2.0} continue
-      set number [expr {max(1, int(round($gap / $step)))}]
+      set number [expr {$round == 0 ? 1 : max(1, int(floor($gap / $step)))}]
       for {set k 0} {$k < $number} {incr k} {
         set input [$driver findITerm A]
         set count [expr {[dict exists $counts $probe] ? [dict get $counts $probe] : 0}]
@@ -66,13 +70,19 @@ proc edb_delay_all {items} {
         dict set counts $probe [incr count]
         incr added
       }
+      dict set last $probe [list $arrival $number]
     }
     if {!$added} {
       return $counts
     }
     estimate_parasitics -placement
+    dict for {probe entry} $last {
+      lassign $entry arrival number
+      dict set steps $probe [expr {max(10.0, ([edb_arrival $probe] - $arrival) / $number)}]
+    }
+    puts "Clock: round $round added $added delay buffers"
   }
-  error "Clock: delay buffers still wanted after six rounds"
+  error "Clock: delay buffers still wanted after eight rounds"
 }
 
 set insertion [edb_lane_insertion $::env(EDB_LANE_SLOW_LIB)]

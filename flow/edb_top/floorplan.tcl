@@ -16,10 +16,13 @@ if {$lane_master eq ""} {
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 
-# Snap the channel to the site grid
+# Snap the channel to the lanes' placement grid
+# The lanes' pins lie on the M3 and M5 tracks, 0.036 and 0.048 um apart, so each lane must stand
+# on both track grids and the site grid, 0.432 um, or the router finds no access to some pins.
 set site_width 0.054
 set row_height 0.270
-set channel [expr {round($::env(EDB_LANE_CHANNEL) / $site_width) * $site_width}]
+set lane_grid 0.432
+set channel [expr {round($::env(EDB_LANE_CHANNEL) / $lane_grid) * $lane_grid}]
 
 # Lanes in one row, the top strip above them and the MAC strip below
 set side $::env(EDB_SIDE_STRIP)

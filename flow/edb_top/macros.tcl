@@ -3,11 +3,10 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set site_width 0.054
 set row_height 0.270
-set channel [expr {round($::env(EDB_LANE_CHANNEL) / $site_width) * $site_width}]
+set lane_grid 0.432
+set channel [expr {round($::env(EDB_LANE_CHANNEL) / $lane_grid) * $lane_grid}]
 
 # Find the lanes by name and number
 set lanes {}
@@ -21,7 +20,8 @@ set lanes [lsort -integer -index 0 $lanes]
 # Stand the lanes in one row on the south strip, lane 0 at the west
 set x [expr {[ord::dbu_to_microns [$die xMin]] + $::env(EDB_SIDE_STRIP)}]
 set y [expr {[ord::dbu_to_microns [$die yMin]] + $::env(EDB_SOUTH_STRIP)}]
-set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+# Stand each lane on the M3, M5 and site grids, counted from the die's origin as the tracks are
+set x [expr {round($x / $lane_grid) * $lane_grid}]
 set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
 set lane_boxes {}
 foreach entry $lanes {
