@@ -101,7 +101,7 @@ lane-route: $(LANE_BUILD)/route.done
 # Repair at the clock tree saw wires from placement, and global routing and extraction read
 # the same paths about 25 ps worse, so the last setup misses are repaired on the routed lane.
 LANE_ECO_RESULTS = $(LANE_BUILD)/results/asap7/edb_lane/eco
-LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco EDB_ECO_SETUP_MARGIN=10 EDB_ECO_HOLD_MARGIN=3 EDB_ECO_THREADS=6
+LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco EDB_ECO_SETUP_MARGIN=10 EDB_ECO_HOLD_MARGIN=8 EDB_ECO_THREADS=6
 LANE_eco_INPUTS = $(LANE_BUILD)/stamps/route.in flow/common/eco.tcl
 $(LANE_BUILD)/stamps/eco.in: | $(LANE_BUILD)/route.done
 $(LANE_BUILD)/eco.done: $(LANE_BUILD)/stamps/eco.in

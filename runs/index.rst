@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run is at 889 ps with 5% OCV and 25 ps of setup uncertainty. Setup is at SS (0.63 V,
-100 C) and hold at FF, both from the flow's own reports with estimated wires. No run has been
-extracted or signed off yet. Area is standard-cell area without taps and fill, RAMs apart.
-Commits name the RTL and flow that a run used.
+100 C) and hold at FF. Figures come from the flow's own reports with estimated wires, except
+in the sign-off rows, which come from the sign-off's own extraction. Area is standard-cell
+area without taps and fill, RAMs apart. Commits name the RTL and flow that a run used.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,48 @@ Commits name the RTL and flow that a run used.
      - DRC and LVS passed
      - 21,768 placed
      - :doc:`lane_signoff_1`
+   * - lane-6
+     - edb_lane
+     - eb14e96
+     - GDS
+     - -2.43 (tree), -24.27 (global route), -26.06 (final)
+     - -129 (final)
+     - +10.01 (tree)
+     - 0
+     - 0 router violations
+     - 21,070 after synthesis
+     - :doc:`lane_eco`
+   * - lane-6 ECO 1
+     - edb_lane
+     - 781ad80
+     - GDS
+     - -1.04 (final); sign-off -4.66
+     - -1.04; sign-off -8.0
+     - sign-off +3.98
+     - 0
+     - 0 router violations; sign-off DRC and LVS passed
+     - 21 cells changed
+     - :doc:`lane_eco`
+   * - lane-6 ECO 2
+     - edb_lane
+     - see the ECO record
+     - whole sign-off run
+     - -3.95 (final); sign-off -4.39
+     - -6.34; sign-off -13.5
+     - sign-off +4.45
+     - 0
+     - 0 router violations; sign-off DRC and LVS passed
+     - 32 cells changed, one clone
+     - :doc:`lane_eco`
+   * - top-cts 1, 3, 4
+     - edb_top
+     - top-5 placement with f9287ba's clock scripts
+     - clock tree
+     - -92.8 (1), -112 (3), -27.3 (4)
+     - not kept
+     - -139 (1), -153 (3), -0.06 (4)
+     - not routed
+     - not routed
+     - top-5's
+     - :doc:`top_clock`
+

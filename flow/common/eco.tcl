@@ -20,11 +20,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup by sizing and buffering, keeping every existing buffer and gate
+# Repair slew, setup and hold, keeping every existing buffer
+# A driver may be cloned to split its load, as the lane's take input needs for its eight clock
+# gates; setup comes first so that hold buffers go only where setup leaves room.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
-  -skip_pin_swap -verbose
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -verbose
 detailed_placement

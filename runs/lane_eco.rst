@@ -1,0 +1,94 @@
+Lane run 6 and its timing ECO
+=============================
+
+Run lane-6 (commit eb14e96) answers two misses of the lane's first whole sign-off run
+(lane-5): the static drop of 1.53% against the lane's 1%, and 96.7 ps of clock pin slew at TT
+against 60 ps. The RTL differs from lane-5 only in simulation-only checks, so the netlist is
+the same.
+
+Supply grid and RAM clocks
+--------------------------
+
+The drop peaked at a BUFx24 leaf buffer at the east end of a short row between RAMs 2 and 0,
+3.7 um from the only M5 straps that reached the row::
+
+    drop/VSS  1.5341 % (at most 1), 10.7 mV at clkbuf_leaf_7_core_clk_regs (36.18, 41.58)
+
+The M5 straps now stand 2.7 um apart in place of 5.4 um. The slew came from the same leaf net,
+which also carried the clock pins of two RAMs 18 um away across RAM 0, with two registers on
+the far side of the RAM. Each RAM now gets a BUFx4 beside its clock pins, fed from the net
+that feeds the nearest ungated register's leaf buffer, so that it stays one stage from the
+tree's last level::
+
+    Clock: u_fifo.g_ram\[0\].u_ram.u_macro/{wclk,rclk} on edb_ram_clkbuf_0, fed from
+      clknet_2_3_0_core_clk_regs, whose nearest register is 11.8 um away
+
+Timing through the flow
+-----------------------
+
+==============================  ================  ================
+Stage (flow's own figures)      Setup WNS (ps)    Hold WNS (ps)
+==============================  ================  ================
+Clock tree, after repair        -2.43             +10.01
+Global route, after repair      -24.27            +10.0
+Final, flow's extraction        -26.06            -1.07 (ECO read)
+After the ECO                   -1.04             met
+==============================  ================  ================
+
+Global routing read the paths about 22 ps worse than placement's estimate, and its hold repair
+added 1,495 buffers, some on paths that setup then missed (the worst path, from
+``u_input.index[0]`` into a staging entry, carried six of them). Detailed routing took five
+iterations from 16,205 violations to 0.
+
+The ECO (``make lane-eco``, ``flow/common/eco.tcl``) times the routed lane on its SPEF,
+repairs setup with a 10 ps margin and hold with 3 ps by sizing and buffering only, clears the
+wires of every net on a changed cell and routes them again. It changed 21 cells (18 of them by
+Vt swap) and 53 nets, and detailed routing was clean after three iterations. One endpoint is
+left at -1.04 ps: ``lane_take`` into the clock gate enable of input word 6, a path from a port
+whose budget is set in the lane's SDC.
+
+The lane's sign-off now reads the ECO's database and GDS, and the top reads the lane's views
+written from it.
+
+Sign-off
+--------
+
+The lane's whole sign-off ran twice on the ECO's result (``build/signoff/edb_lane``). The
+first ECO left two misses, and the second ECO, which adds a slew repair, lets the repair clone
+a driver, and raises the hold margin from 3 to 8 ps, cleared one of them.
+
+=================================  ======================  ======================  ======================
+Check                              lane-5                  ECO 1                   ECO 2
+=================================  ======================  ======================  ======================
+ir, worst rail                     1.53% (limit 1%)        0.54% VDD, 0.52% VSS    passed
+clocks, clock pin slew at TT       96.7 ps (limit 60)      33.7 ps                 passed
+clocks, port register skew at SS   17.4 ps (limit 44.45)   38.3 ps                 passed
+gatesim                            0 of 22                 22 of 22                22 of 22
+electrical, slew                   passed                  324.7 ps at one pin     passed
+                                                           (limit 320)
+setup, func, SS                    +8.3 ps                 -4.66 ps, 4 endpoints   -4.39 ps, 6 endpoints
+hold, FF                           passed                  +3.98 ps                +4.45 ps
+power at TT                        34.3 mW                 34.71 mW                34.71 mW
+verdict                            FAIL                    FAIL (22 passed)        FAIL (26 passed)
+=================================  ======================  ======================  ======================
+
+Every remaining setup miss is ``lane_take`` into the clock gate enable of an input word::
+
+    fail setup/func/SS: -0.004386 ns (at least 0), lane_take to
+      u_input.g_word[6].u_gate.u_gate/ENA; 6 of 6636 endpoints miss, by 0.01354 ns in all
+
+Port budgets count from the mean arrival at the registers (244 ps), but each gate's clock pin
+sits at the root of its word's subtree, 167 ps earlier, so the 0.60 ns input budget leaves the
+gating check 39 ps for a 48 ps path of one input buffer and its wire. Repair cannot shorten
+that path much. A real fix moves the gate's clock pin later (one gate nearer each group of the
+word's registers) or gives ``lane_take`` a budget of its own, which the architecture's budget
+table would have to change for. The miss stays in ``signoff/pending``.
+
+Unchecked
+---------
+
+The stage after the clock tree was run twice from the same clock tree database (the same
+hash, d7c889e7), once by mistake after an edit that did not touch the lane's path through
+hold repair. Global routing gave a different database each time (e9afeb8b, then 1a417dee), so
+the flow does not repeat exactly from that stage at 8 threads. The routed lane and the ECO
+come from the first route; the second was stopped during detailed routing.
