@@ -94,7 +94,7 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/stamps/cts.in
 top-cts: $(TOP_BUILD)/cts.done
 
 # Top global routing
-TOP_grt_INPUTS = $(TOP_BUILD)/stamps/cts.in
+TOP_grt_INPUTS = $(TOP_BUILD)/stamps/cts.in flow/edb_top/route.mk
 $(TOP_BUILD)/stamps/grt.in: | $(TOP_BUILD)/cts.done
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/stamps/grt.in
 	$(TOP_FLOW) do-5_1_grt
