@@ -129,24 +129,46 @@ south  Lanes in order from west to east. The bits of lane l, ``mac_word[136l+135
 west   Ring and test pins.
 =====  ======================================================================================
 
+Power and bumps
+---------------
+
+The block takes one supply, VDD at 0.7 V, and ground, VSS. The top carries both on M8 and M9
+straps (1.6 um wide, 16.2 um apart) over the lanes, and each lane takes them from M7 onto its
+own M6 straps. The sign-off's drop analysis feeds the top from flip-chip bumps on a 40 um
+square grid, 22 by 3 over the die, with VDD and VSS alternating as on a checkerboard, so that
+the nearest bumps of one rail stand 56.6 um apart. Each bump has a 16 um pad that lands on
+the M9 straps of its own net beneath it. The package must provide at least these bumps at
+this pitch. The 3% drop allowed on each rail is shared as 1% inside a lane and 2% in the top.
+
+Clocks inside the block
+-----------------------
+
+Each lane's registers are clocked 231 ps (SS, the mean of the lane's shortest and longest
+clock tree paths) after its ``core_clk`` pin, so the top drives each lane's pin that much ahead
+of its own registers. A buffer beside each pin, with delay buffers ahead of it, sets the pin's
+arrival, and the read enable and credit capture registers beside each lane are clocked from
+that lane's branch. The figures are in the run records of the top's clock tree.
+
 Hand-off views
 --------------
 
-The hand-off views of both levels, ``edb_top`` and ``edb_lane``, are built from their routed
-designs into ``build/handoff/``. They are build outputs and are not kept in the repository.
-The Makefile target that writes them is not there yet, and the top is not yet routed, so the
-table gives the views that the hand-off will hold. Today the lane's routed database, GDS and
-the flow's netlist and SPEF lie in the lane's flow results, and its LEF and Liberty (slow,
-typical and fast) come from ``make lane-abstract``.
+``make handoff`` writes the hand-off views of both levels, ``edb_top`` and ``edb_lane``, from
+their routed designs into ``build/handoff/<level>/``. They are build outputs and are not kept in
+the repository. The lane's views come from its routed database after its timing ECO, and the
+parasitics from the sign-off's own extraction (``build/signoff/<level>``), so ``make signoff``
+must have run first.
 
-=========  ========================  ===============================================================
-View       File                      Contents
-=========  ========================  ===============================================================
-GDS        ``<level>.gds``           Layout. The top's layout includes the eight lanes.
-LEF        ``<level>.lef``           Abstract with the outline, pins and routing obstructions.
-Liberty    ``<level>.lib``           Timing model of the ports at SS (0.63 V, 100 C).
-netlist    ``<level>.v``             Gate-level netlist. The top's netlist instantiates
-                                     ``edb_lane``.
-SPEF       ``<level>.spef``          Parasitics extracted from the routed level.
-SDC        ``<level>.sdc``           Functional-mode constraints that the level is signed off with.
-=========  ========================  ===============================================================
+=========  ===============================  ===========================================================
+View       File                             Contents
+=========  ===============================  ===========================================================
+GDS        ``<level>.gds``                  Layout. The top's layout includes the eight lanes.
+LEF        ``<level>.lef``                  Abstract with the outline, pins and routing obstructions.
+Liberty    ``<level>_slow.lib``,            Timing model of the ports at SS (0.63 V, 100 C), TT and FF,
+           ``_typical.lib``, ``_fast.lib``  each written in a session with that corner alone.
+netlist    ``<level>.v``                    Gate-level netlist. The top's netlist instantiates
+                                            ``edb_lane``.
+SPEF       ``<level>.<corner>.spef``        Parasitics at SS, TT and FF from the sign-off's extraction.
+SDC        ``<level>.func.sdc``,            Constraints of the functional and shift modes, and the
+           ``.shift.sdc``,                  shared uncertainty and derates that both read from
+           ``edb_common.sdc``               ``constraints/edb_common.sdc``.
+=========  ===============================  ===========================================================
