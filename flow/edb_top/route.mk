@@ -10,6 +10,6 @@ export PRE_FINAL_REPORT_TCL = $(EDB_TOP_DIR)/final_report.tcl
 # Global routing
 # The only overflow left after 30 rounds (15 of 9.7 million tracks, top-7) lay in the gcells
 # that straddle a lane's north edge beside its corner pins, which the lane's obstruction leaves
-# with no capacity although the pins stand 0.27 um outside it. Detailed routing is left to
-# reach those pins, and the congestion rounds are cut to what the rest needs.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# with no capacity although the pins stand 0.27 um outside it. The top's own stage allows that
+# overflow, leaves those pins to detailed routing and runs 10 rounds.
+export EDB_GRT_ITERATIONS = 10

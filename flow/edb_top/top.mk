@@ -94,10 +94,10 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/stamps/cts.in
 top-cts: $(TOP_BUILD)/cts.done
 
 # Top global routing
-TOP_grt_INPUTS = $(TOP_BUILD)/stamps/cts.in flow/edb_top/route.mk
+TOP_grt_INPUTS = $(TOP_BUILD)/stamps/cts.in flow/edb_top/route.mk flow/edb_top/global_route.tcl
 $(TOP_BUILD)/stamps/grt.in: | $(TOP_BUILD)/cts.done
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/stamps/grt.in
-	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/edb_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	touch $@
 top-grt: $(TOP_BUILD)/grt.done
 
