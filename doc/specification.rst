@@ -332,7 +332,10 @@ south pins to the die's pins directly below.
 **Broadcast.** The lane input delay of 0.60 ns gives the lane 889 - 600 - 25 = 264 ps from
 its pin to its input register, and the top 600 ps from the landing register to the farthest
 lane's pins, at most 440 um away. The broadcast to the farthest lane is estimated at about
-425 ps.
+425 ps. Note that ``lane_take`` also enables the clock gates of the lane's input words, whose
+clock pins stand at the root of each word's subtree, about 167 ps ahead of the registers that
+the budget counts from. The 264 ps then leaves the gating check 39 ps for its 48 ps path, and
+the lane misses setup there by 4.4 ps (run lane-6 after its ECO).
 
 **Read latency.** From the decision in t, the word passes the top's read enable register, the
 lane's read enable register, the address register, the RAM, the read data register and the
@@ -341,3 +344,11 @@ and the same on every lane because every lane has the same registers.
 
 **IR drop.** The drops of the two levels add, so the 3% per rail is shared out as 1% in the
 lane and 2% in the top. The RAM power of 1.5 mW each (24 RAMs, 36 mW) is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7764cf9, in which the landing clock gate opens on ``cell_valid``
+alone. Every later change to ``rtl/`` must name the report line, review finding or failing test
+that asks for it, in its commit message and in the run record that it affects. The
+simulation-only checks in ``rtl/`` follow the same rule.
