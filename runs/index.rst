@@ -174,4 +174,15 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - not routed
      - top-5's
      - :doc:`top_clock`
+   * - top-6
+     - edb_top
+     - f9287ba with 7764cf9's RTL
+     - clock tree; stopped at global routing (DRT-0073)
+     - -24.6 (tree)
+     - -100 (tree)
+     - -17.0 (tree)
+     - not routed
+     - not routed
+     - 20,669 after synthesis
+     - :doc:`top_route`
 

@@ -13,41 +13,58 @@ hardened lane partition, `edb_lane`, each with three `fakeregfile_128x64` RAMs.
 The picture shows the top of run top-5 after detailed placement (888.7 x 154.2 um): the eight
 lanes in one row, the landing register and the decision logic under the cell bus pins at the
 centre of the north strip, flops in blue, logic in orange, buffers in green and clock gates in
-red. `runs/lane_placed.png` shows the placed lane of run lane-4.
+red. `runs/lane_final.png` shows the routed lane of run lane-6 after its ECO, with fill in
+grey.
 
 ## State
 
-The RTL, testbench, reference model, constraints and the flow through placement exist for both
-levels, and the lane is routed to GDS. Neither level is signed off. The table gives each target against what has
-been measured, with the run and commit that measured it. The runs are listed in
+The RTL is frozen at commit 7764cf9 (Specification, section RTL freeze). The lane is routed to
+GDS, repaired by an ECO on its routed database, and its whole sign-off ends SIGNOFF OPEN with
+one miss: setup -4.4 ps on six clock gate enables. The top is placed, its clock tree gives each
+lane a branch of its own, and it is globally routed without repair; its detailed routing
+(run top-7) was still running when this state was written, and its whole sign-off has not run
+(`runs/top_route.rst`). Neither level is signed off. The table gives each target against what
+has been measured, with the run and commit that measured it; the runs are listed in
 `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane cells (estimate) | about 21,000 | 20,979 after synthesis at `STAGE_DEPTH` 12 | lane-2, 0eab853 |
+| Lane cells (estimate) | about 21,000 | 21,070 after synthesis at `STAGE_DEPTH` 12 | lane-6, eb14e96 |
 | Top cells (estimate) | about 17,000 | 20,669 after synthesis, 22% over | top-5, e6829c4 |
-| Lane starting utilization | 46% | 46.0% (core 100.008 x 83.700 um) | lane-4, 139b26b |
-| Lane setup at SS, placement | WNS no worse than -45 ps | -24.4 ps (ideal clocks) | lane-4, 139b26b |
-| Lane setup at SS, after the clock tree | 0 ps | +0.56 ps (flow's estimate, not extracted) | lane-4, 139b26b |
-| Lane hold at FF, after the clock tree | 0 ps | +9.95 ps (flow's estimate, not extracted) | lane-4, 139b26b |
-| Lane global route overflow | none | none on M2 to M6 | lane-5, 9ca71b5 |
-| Lane detailed route | no violation | 0 router violations, GDS written | lane-5, 9ca71b5 |
-| Lane setup and hold, final database | 0 ps | +7.76 ps and +3.19 ps (flow's report, both corners in one session) | lane-5, 9ca71b5 |
-| Top setup at SS, placement | WNS no worse than -45 ps | 0 (worst slack +47.7 ps, ideal clocks) | top-5, e6829c4 |
-| Channels between lanes | at most 12 um | 9.99 um | top-5, e6829c4 |
-| SLVT share | at most 35% of cells | lane 12.7%, top 4.4% | lane-4, top-5 |
-| Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, ff774fc |
-| Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane (bench's cycle model) | bench, ff774fc |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 8a4c67f |
-| Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | mutants, ff774fc |
-| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed, gatesim, ir (1.53% against 1%), clock slew (96.7 ps against 60) and record open; shift-mode hold (-46 ps) passed on a rerun after an SDC fix; DRC and LVS passed, setup +8.3 ps extracted | lane-5 sign-off, 9ca71b5 |
-| Coverage of the top's RTL (lines, branches) | 90%, 90% | 100%, 97.4% | coverage, e6829c4 |
-| Early sign-off (constraints) | SIGNOFF PARTIAL, no failure | lane on its placed database and top on its synthesized netlist, every check run passed | lane-4, top-5 |
+| Lane starting utilization | 46% | 45.89%, core 100.008 x 83.970 um (8,397.7 um2), die 101.088 x 88.290 um (8,925.1 um2) | lane-6, eb14e96 (`make target-utilization`) |
+| Top die | | 888.300 x 154.440 um (137,189.1 um2) | top-7, 23ee16b |
+| Channels between lanes | at most 12 um | 9.936 um | top-7, 23ee16b (`make target-channels`) |
+| SLVT share | at most 35% of cells | lane 11.8% (after its ECO), top 4.5% (after its clock tree) | lane-6, top-7 (`make target-slvt`) |
+| Lane setup, SS, extracted | 0 ps | -4.39 ps on 6 endpoints (`lane_take` into clock gate enables) | lane-6 ECO 2 sign-off, c4e98b5 |
+| Lane hold, extracted | 0 ps | +4.45 ps at FF | lane-6 ECO 2 sign-off, c4e98b5 |
+| Lane static IR drop | 1% per rail | 0.54% VDD, 0.52% VSS | lane-6 sign-off, c4e98b5 |
+| Lane clock pin slew at TT | 60 ps | 33.7 ps | lane-6 sign-off, c4e98b5 |
+| Lane port register skew | 44.45 ps (5%) | 38.3 ps at SS | lane-6 sign-off, c4e98b5 |
+| Lane power at TT (workload) | none | 34.7 mW | lane-6 sign-off, c4e98b5 |
+| Lane DRC, LVS, equivalence, gate-level bench | pass | all pass | lane-6 sign-off, c4e98b5 |
+| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, slack and record open | lane-6 ECO 2 sign-off, c4e98b5 |
+| Top setup and hold at SS after the clock tree | 0 ps | -24.6 ps and -17.0 ps (flow's estimate, placement wires) | top-7, 23ee16b |
+| Top setup and hold on the global routes, no repair | 0 ps | -387.8 ps and -193.3 ps, TNS -62,863 ps | top-7, 2349569 |
+| Top global route overflow | none | 29 tracks, all across the north edges of lanes 3 and 4, left to detailed routing | top-7, 2349569 |
+| Lane clock pins at the top | lane insertion ahead of the top's registers | 380 to 399 ps against a target of 384.5 ps, 34 ps of slew | top-7, 23ee16b |
+| Clock skew at port registers over both levels | 44.45 ps from the mean | 62.3 ps (`make target-clock`, top after its tree) | top-7, lane-6 ECO 2 |
+| Combined static IR drop | 3% per rail | not measured: the top has no drop report yet | |
+| Whole sign-off of the top | SIGNOFF PASS | not run | |
+| Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, 7764cf9 |
+| Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane in all 11 bench runs | bench, beae372 (`make target-latency`) |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 7764cf9 |
+| Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | lane-6 sign-off, c4e98b5 |
+| Coverage of the RTL (lines, branches) | 90%, 90% | top 100%, 97.5% (159 of 163); lane 100%, 100% | coverage, 7764cf9; lane-6 sign-off, c4e98b5 |
+| Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5 |
+| Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 on the placed netlist of top-5 only; the routed top not run | `make scan-sim` |
 
-Open items: the top's clock tree, routing and GDS, the whole sign-off runs, flat timing across
-both levels, the scan shift simulation, the four-state simulation and the RTL freeze. The
-shadow configuration is placed near the centre of the north strip, beside the decision logic
-that reads it, and not at the west end where the specification's floorplan puts it.
+Open items: the top's repair on global routes and its routing to a clean GDS, the top's whole sign-off,
+flat timing on the routed top (run only on development inputs so far), the combined drop and
+the clock skew over both levels, the lane's setup miss on `lane_take` into the input words' clock gates
+(Specification, section Budgets); runs/signoff.csv, which takes a row only from a passing
+run. The shadow configuration is placed near the centre of the north strip, beside the
+decision logic that reads it, and not at the west end where the specification's floorplan puts
+it. The flow does not repeat exactly from global routing at 8 threads (`runs/lane_eco.rst`).
 
 ## Layout of the repository
 
@@ -68,7 +85,7 @@ that reads it, and not at the west end where the specification's floorplan puts 
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only
 its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
-`read_slang`), Verilator, KLayout's Python module and Python 3. The ASAP7 platform files are
+`read_slang`), OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout's Python module and Python 3. The ASAP7 platform files are
 used where the flow installs them.
 
 ## Running
@@ -86,3 +103,9 @@ lane through placement with the floorplan and scan check (and its failing bad in
 | `make lane-abstract` | the lane's LEF and Liberty (slow, typical, fast) for the top |
 | `make top-place` | the top through detailed placement against the lane's abstract |
 | `make lane-check`, `make top-check` | the floorplan and scan checks |
+| `make lane-eco` | the lane's timing ECO on its routed database |
+| `make top-cts`, `make top-route` | the top's clock tree with the lane branches, and its routing to GDS |
+| `make top-bumps` | the bump feed points for sign-off's drop analysis (`signoff/edb_top.bumps.toml`) |
+| `make signoff` | both levels from the sources to GDS, both whole sign-off runs and every check below |
+| `make scan-sim`, `make fourstate`, `make flat-timing`, `make targets` | the project's own checks: scan shift through every chain, four-state reset simulation, flat timing across both levels, and the targets that sign-off does not measure; each has a `-bad` target that shows it failing on a bad input |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
