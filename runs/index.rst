@@ -185,4 +185,15 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - not routed
      - 20,669 after synthesis
      - :doc:`top_route`
+   * - top-7
+     - edb_top
+     - 2349569 with 7764cf9's RTL, lane views of lane-6 ECO 1 (ECO 2 from global routing on)
+     - detailed routing, stopped in its second iteration
+     - -24.6 (tree), -387.8 (global routes, no repair)
+     - -62,863 (global routes)
+     - -17.0 (tree), -193.3 (global routes)
+     - 29
+     - 9,047 router violations when stopped
+     - 20,669 after synthesis, 30,528 after the tree
+     - :doc:`top_route`
 

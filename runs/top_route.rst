@@ -70,3 +70,16 @@ to the far lanes (``u_lane7/bus_data[499]``, -322.0 ps)::
 Top-7 was routed in this state to reach a GDS and a whole sign-off run. Closing it needs the
 repair on global routes with a full second routing that allows the lane-edge overflow, or an
 ECO on the routed top like the lane's.
+
+Detailed routing
+----------------
+
+Detailed routing started from the global routes with their 29 tracks of overflow. The first
+iteration took 33 minutes and ended with 25,290 violations, and the second had come down to
+9,047 at 80% of its tiles when the session ended and stopped it. The top therefore has no GDS,
+and none of its final database, extraction, whole sign-off, flat timing or hand-off views
+exists yet.
+
+The scan shift simulation ran on top-7's netlist after the clock tree and global routing,
+with the lane's ECO netlist in every lane: 36 of 36 chains passed (chains 32 to 34 of 1,106
+flops, chain 35 of 1,135 in the ring domain).

@@ -21,9 +21,9 @@ grey.
 The RTL is frozen at commit 7764cf9 (Specification, section RTL freeze). The lane is routed to
 GDS, repaired by an ECO on its routed database, and its whole sign-off ends SIGNOFF OPEN with
 one miss: setup -4.4 ps on six clock gate enables. The top is placed, its clock tree gives each
-lane a branch of its own, and it is globally routed without repair; its detailed routing
-(run top-7) was still running when this state was written, and its whole sign-off has not run
-(`runs/top_route.rst`). Neither level is signed off. The table gives each target against what
+lane a branch of its own, and it is globally routed without repair. Its detailed routing
+(run top-7) was stopped unfinished at the end of the session, at 9,047 violations in its second
+iteration, so the top has no GDS yet and its whole sign-off has not run (`runs/top_route.rst`). Neither level is signed off. The table gives each target against what
 has been measured, with the run and commit that measured it; the runs are listed in
 `runs/index.rst`.
 
@@ -56,11 +56,12 @@ has been measured, with the run and commit that measured it; the runs are listed
 | Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | lane-6 sign-off, c4e98b5 |
 | Coverage of the RTL (lines, branches) | 90%, 90% | top 100%, 97.5% (159 of 163); lane 100%, 100% | coverage, 7764cf9; lane-6 sign-off, c4e98b5 |
 | Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5 |
-| Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 on the placed netlist of top-5 only; the routed top not run | `make scan-sim` |
+| Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 on top-7's netlist after its clock tree and global routing, before detailed routing | `make scan-sim`, 6f1360c |
 
 Open items: the top's repair on global routes and its routing to a clean GDS, the top's whole sign-off,
 flat timing on the routed top (run only on development inputs so far), the combined drop and
-the clock skew over both levels, the lane's setup miss on `lane_take` into the input words' clock gates
+the clock skew over both levels, `make signoff` and `make handoff` run end to end (both exist and
+neither has run whole), the lane's setup miss on `lane_take` into the input words' clock gates
 (Specification, section Budgets); runs/signoff.csv, which takes a row only from a passing
 run. The shadow configuration is placed near the centre of the north strip, beside the
 decision logic that reads it, and not at the west end where the specification's floorplan puts
