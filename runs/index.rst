@@ -187,7 +187,7 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - :doc:`top_route`
    * - top-7
      - edb_top
-     - 2349569 with 7764cf9's RTL, lane views of lane-6 ECO 1 (ECO 2 from global routing on)
+     - 2349569 with 7764cf9's RTL; the lane views were rewritten during the run (lane-6, then its ECO 1 and ECO 2)
      - detailed routing, stopped in its second iteration
      - -24.6 (tree), -387.8 (global routes, no repair)
      - -62,863 (global routes)
