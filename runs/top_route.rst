@@ -1,12 +1,12 @@
-Top run 7: clock tree, routing and GDS
-======================================
+Top run 7: clock tree and routing
+=================================
 
 Run top-7 took the top from its RTL (commit 7764cf9, with the landing gate on ``cell_valid``)
 through placement, the clock tree of the lane branches (``runs/top_clock.rst``) and global
 routing toward GDS. The lane's views were rewritten while it ran: synthesis, the floorplan and
 global placement read lane-6's views, detailed placement and the clock tree those after its
-first ECO, and global routing those after its second. Since the views are inputs of every top stage, ``make`` will
-build the top again from synthesis. It followed run top-6, which stopped at the start of
+first ECO, and global routing those after its second. Since the views are inputs of every top
+stage, ``make`` will build the top again from synthesis. It followed run top-6, which stopped at the start of
 global routing.
 
 Pin access
