@@ -163,6 +163,17 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 0 router violations; sign-off DRC and LVS passed
      - 32 cells changed, one clone
      - :doc:`lane_eco`
+   * - lane-6 ECO 3
+     - edb_lane
+     - see the ECO record
+     - whole sign-off run, SIGNOFF PASS
+     - +6.48 (final); sign-off +4.64
+     - 0
+     - sign-off +3.88
+     - 0
+     - 0 router violations; sign-off DRC and LVS passed
+     - 7 clock gates and 55 buffers swapped in place, 15 cells changed
+     - :doc:`lane_eco`
    * - top-cts 1, 3, 4
      - edb_top
      - top-5 placement with f9287ba's clock scripts
@@ -196,7 +207,6 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 9,047 router violations when stopped
      - 20,669 after synthesis, 30,528 after the tree
      - :doc:`top_route`
-
    * - top-8
      - edb_top
      - 8e7cf64 with 7764cf9's RTL; lane-6 ECO 2 views in every stage

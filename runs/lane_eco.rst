@@ -92,3 +92,46 @@ hash, d7c889e7), once by mistake after an edit that did not touch the lane's pat
 hold repair. Global routing gave a different database each time (e9afeb8b, then 1a417dee), so
 the flow does not repeat exactly from that stage at 8 threads. The routed lane and the ECO
 come from the first route; the second was stopped during detailed routing.
+
+ECO 3
+-----
+
+The -1.04 ps that the flow's table above gives after the ECO is the ECO script's own estimate
+on placement wires. The flow's timing on a fresh extraction of ECO 2 read the worst setup path
+at -3.95 ps into a staging entry, and sign-off listed six misses: three word clock gate enables from
+``lane_take`` and three staging entry 8 registers from ``u_input.width[1]``. The wire to each
+gate's enable gives it a 75 ps slew, which raises the gate's setup time to about 54 ps at SS.
+Moving the gates' clock later does not help, because the word registers move with it, and so
+does the mean arrival that the input budget counts from. The staging paths end in chains of
+five to seven hold buffers, and those endpoints hold by 45 to 49 ps at FF.
+
+The ECO script (``flow/common/eco.tcl``) now does two things ahead of the repair:
+
+- It swaps every clock gate whose enable slack is under the setup margin to its SLVT twin,
+  which has the same pins and about 12 ps less setup time. That was 7 of the 8 word gates.
+- For each setup endpoint under the margin, it swaps the chain of single-load hold buffers just
+  ahead of it to SLVT, one buffer at a time, while the endpoint holds by 15 ps more than the
+  hold margin. That swapped 33 buffers. The buffers are not removed, because removing two in a
+  row stopped incremental global routing (GRT-0703).
+
+A cell swapped in place to a twin with the same pin shapes now keeps its wires, so the 62 Vt
+swaps left the clock nets as they were. 15 cells and 32 nets were routed again, and detailed
+routing went from 661 violations to 0 in four iterations (22 minutes at 6 threads).
+
+=================================  ======================  ======================
+Figure                             ECO 2                   ECO 3
+=================================  ======================  ======================
+flow, setup WNS (fresh SPEF)       -3.95 ps                +6.48 ps, TNS 0
+flow, hold WNS                     +0.07 ps                -0.05 ps (scan_in[3])
+sign-off setup SS / TT / FF        -4.39 / +44.3 / +62.5   +4.64 / +43.2 / +61.1 ps
+sign-off hold SS / FF              +16.5 / +4.45 ps        +15.7 / +3.88 ps
+port register skew SS / TT / FF    38.45 / 37.19 / 36.05   39.56 / 37.65 / 36.13 ps
+clock pin slew at TT               33.73 ps                33.75 ps
+IR drop, DRC, power                0.536%, 0, 34.72 mW     unchanged
+=================================  ======================  ======================
+
+The worst setup path is still ``lane_take`` into ``u_input.g_word[6].u_gate.u_gate/ENA``.
+The margins are thin: +4.6 ps of setup at SS and +3.9 ps of hold at FF. The flow reads
+``scan_in[3]`` into a staging entry's scan input at -0.05 ps of hold, a port path that the
+flow's repair cannot pad; sign-off reads it as met. Hold inside a block has read 4 to 6 ps
+worse in flat timing than alone, so that path is one to watch there.

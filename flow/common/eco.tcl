@@ -20,11 +20,61 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, setup and hold, keeping every existing buffer
-# A driver may be cloned to split its load, as the lane's take input needs for its eight clock
-# gates; setup comes first so that hold buffers go only where setup leaves room.
+# Open the routed design for changes
 remove_fillers
 global_route -start_incremental
+
+# Swap clock gates that miss their enable check to their SLVT twins
+# Repair times a gating check but never resizes the gate. The SLVT gate has the same pins and
+# about 12 ps less setup time at SS, and it moves its word's registers about 2 ps earlier.
+set margin $::env(EDB_ECO_SETUP_MARGIN)
+foreach gate [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_L"] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  if {[get_property $enable slack_max] < $margin} {
+    set twin [regsub {_L$} [get_property $gate ref_name] _SL]
+    puts "ECO: [get_full_name $gate] to $twin"
+    replace_cell $gate $twin
+  }
+}
+
+# Speed up hold buffers on setup misses that have hold slack to spare
+# Hold repair at global routing left chains of buffers on paths that the routed lane holds by
+# 40 ps or more at FF. The chain right ahead of the endpoint is swapped to SLVT one buffer at a
+# time, while the endpoint holds by 15 ps more than the margin. Buffers are not removed, because
+# removing two in a row stops incremental global routing (GRT-0703).
+set hold_margin $::env(EDB_ECO_HOLD_MARGIN)
+set endpoints {}
+foreach end [sta::find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
+  -endpoint_path_count 1] {
+  set pin [[$end path] pin]
+  if {![$pin is_top_level_port]} {
+    lappend endpoints $pin
+  }
+}
+set swapped 0
+foreach endpoint $endpoints {
+  set pin $endpoint
+  while {[get_property $endpoint slack_max] < $margin &&
+         [get_property $endpoint slack_min] > $hold_margin + 15} {
+    set net [get_nets -of_objects $pin]
+    set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {$buffer eq "" || ![string match hold* [get_name $buffer]] ||
+        [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+    set pin [get_pins -of_objects $buffer -filter "direction == input"]
+    set master [get_property $buffer ref_name]
+    if {[string match *_L $master]} {
+      replace_cell $buffer [regsub {_L$} $master _SL]
+      incr swapped
+    }
+  }
+  puts "ECO: [get_full_name $endpoint] setup [get_property $endpoint slack_max] ps,\
+    hold [get_property $endpoint slack_min] ps"
+}
+puts "ECO: $swapped hold buffers swapped to SLVT"
+
+# Repair slew, setup and hold, keeping every existing buffer
+# A driver may be cloned to split its load. Setup comes first so that hold buffers go only
+# where setup leaves room.
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
@@ -32,13 +82,37 @@ repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_remova
 detailed_placement
 check_placement -verbose
 
+# List a master's pin shapes
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
 # Clear the wires of every net on a new, resized or moved cell, so that they are routed again
+# A cell swapped in place to a twin with the same pins, such as another Vt, keeps its wires.
 set changed 0
+set twins 0
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  set master [$inst getMaster]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master location
+    if {$location eq [$inst getLocation]} {
+      if {$old_master eq [$master getName]} continue
+      if {[pin_shapes [[ord::get_db] findMaster $old_master]] eq [pin_shapes $master]} {
+        incr twins
+        continue
+      }
+    }
+  }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -52,7 +126,8 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again,\
+  $twins cells swapped to a twin in place"
 global_route -end_incremental
 
 # Route the cleared nets, then fill and connect the supplies
