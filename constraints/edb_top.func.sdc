@@ -8,8 +8,12 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 source constraints/edb_common.sdc
 
 # Hold the test controls inactive in functional mode
+# The flow sets EDB_SCAN_FREE and leaves scan_en free, so that it is buffered and shift paths
+# get hold repair too.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::env(EDB_SCAN_FREE)] || !$::env(EDB_SCAN_FREE)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -65,6 +69,13 @@ set_input_delay {*}$ring -max 2000 [get_ports {scan_in[35]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$ring -max 2000 [get_ports {scan_out[35]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[35]}]
+
+# Give scan_en the shift budget while the flow leaves it free
+# scan_en only changes at the 10 ns shift clock, so against core_clk it gets an input delay of
+# 889 - 5000 ps, which leaves it the shift mode's 5 ns. Sign-off holds it by case analysis.
+if {[info exists ::env(EDB_SCAN_FREE)] && $::env(EDB_SCAN_FREE)} {
+  set_input_delay {*}$core -max [expr {889 - 5000}] [get_ports scan_en]
+}
 
 # Crossings between core_clk and ring_clk
 # Every crossing goes through a two-flop synchronizer or is held stable under a four-phase handshake,

@@ -1,14 +1,18 @@
 # Top settings after global routing, inputs of the repair and routing stages
 
-# Repair on the global routes (flow/edb_top/grt_repair.tcl). In the first pass the top is
-# routed from its global routes as they stand, so that it reaches a GDS and a whole sign-off
-# run in one session; the repair's effect was measured apart (runs/top_route.rst).
-TOP_GRT_REPAIR = 0
+# Repair on the global routes (flow/edb_top/grt_repair.tcl), after the clock is balanced again
+# on them. Top-8 was routed from its global routes as they stood; a trial repair on its M8
+# routes took setup from -229.8 to -121.9 ps (runs/top_route8.rst).
+TOP_GRT_REPAIR = 1
+
+# Balance the register groups, the lanes' clock pins, the lane-side registers and the ring tree
+# again on the global routes, ahead of the repair
+TOP_GRT_CLOCK_BALANCE = 1
 
 # Detailed routing takes 14 threads, pinned, since it is most of the top's run time.
 TOP_ROUTE_THREADS = 14
 
-# Top-7's first two iterations took about 33 minutes each at 8 threads. To reach a GDS and a
-# whole sign-off run in the first pass, the top's detailed routing stops after 5 iterations
-# and leaves what violations remain to the sign-off's routing and DRC checks.
-TOP_DRT_ITERATIONS = 5
+# Top-8's detailed routing went from 18,817 violations to 11 in 5 iterations (67 minutes at 14
+# threads), the first taking 17 minutes and the rest less. The cap only bounds a run that does
+# not converge; what violations remain are left to the sign-off's routing and DRC checks.
+TOP_DRT_ITERATIONS = 20

@@ -22,6 +22,7 @@ export EDB_LANE_GDS = $(LANE_ABSTRACT)/edb_lane.gds
 # Constraints
 export SDC_FILE = $(EDB_ROOT)/constraints/edb_top.func.sdc
 export EDB_SDC = $(SDC_FILE)
+export EDB_SCAN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # Synthesis

@@ -10,6 +10,13 @@ export EDB_LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export EDB_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # A delay buffer is added while it brings the arrival nearer its target, about 28 ps a step at SS
 export EDB_CLOCK_DELAY_STEP = 28
+# Arrivals are balanced late at the slow corner, so the lane's own insertion is derated as the
+# constraints derate late cell delays
+export EDB_CLOCK_LATE_DERATE = 1.05
+# Register clock pins whose slew on placement wires at SS is over this limit get a buffer of
+# their own beside them; sign-off's limit is 60 ps at TT.
+export EDB_CLOCK_SINK_SLEW = 60
+export EDB_CLOCK_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 
 # Hold repair
 # The hold buffers are barred from the other stages with the rest of the *xp* cells.

@@ -86,7 +86,8 @@ top-picture: $(TOP_BUILD)/place.done
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_placed.boxes $(TOP_BUILD)/top_placed.png 1800 320
 
 # Top clock tree, with hold repair
-TOP_cts_INPUTS = $(TOP_BUILD)/stamps/place.in flow/edb_top/cts.mk flow/common/post_cts.tcl
+TOP_cts_INPUTS = $(TOP_BUILD)/stamps/place.in flow/edb_top/cts.mk flow/common/post_cts.tcl \
+  flow/edb_top/clock.tcl flow/edb_top/clock_lanes.tcl flow/edb_top/clock_balance.tcl flow/edb_top/post_cts.tcl
 $(TOP_BUILD)/stamps/cts.in: | $(TOP_BUILD)/place.done
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/stamps/cts.in
 	$(TOP_FLOW) do-cts
@@ -102,10 +103,11 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/stamps/grt.in
 top-grt: $(TOP_BUILD)/grt.done
 
 include flow/edb_top/closure.mk
-TOP_grt_repair_INPUTS = $(TOP_BUILD)/stamps/grt.in flow/edb_top/grt_repair.tcl flow/edb_top/closure.mk
+TOP_grt_repair_INPUTS = $(TOP_BUILD)/stamps/grt.in flow/edb_top/grt_repair.tcl flow/edb_top/closure.mk \
+  flow/edb_top/clock_balance.tcl
 $(TOP_BUILD)/stamps/grt_repair.in: | $(TOP_BUILD)/grt.done
 $(TOP_BUILD)/grt_repair.done: $(TOP_BUILD)/stamps/grt_repair.in
-	$(TOP_FLOW) EDB_GRT_REPAIR=$(TOP_GRT_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/edb_top/grt_repair.tcl \
+	$(TOP_FLOW) EDB_GRT_REPAIR=$(TOP_GRT_REPAIR) EDB_GRT_CLOCK_BALANCE=$(TOP_GRT_CLOCK_BALANCE) run RUN_SCRIPT=$(CURDIR)/flow/edb_top/grt_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt
 	touch $@
 top-grt-repair: $(TOP_BUILD)/grt_repair.done
