@@ -16,6 +16,11 @@ if {![read_level $::env(TARGET_TOP_DB) $::env(TARGET_TOP_SPEF)] || ![check_views
 create_clock -name $port -period $::env(TARGET_PERIOD_PS) [get_ports $port]
 set_propagated_clock [all_clocks]
 
+# Time the design before reading any pin's arrival
+# Reading an arrival first stopped OpenROAD with a segmentation fault on the routed top with its
+# SPEF.
+report_worst_slack -max
+
 # Arrival and slew at each lane's clock pin
 set lines {}
 set lanes 0

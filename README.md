@@ -38,15 +38,15 @@ in `runs/index.rst`.
 | Lane starting utilization | 46% | 45.89%, core 100.008 x 83.970 um (8,397.7 um2), die 101.088 x 88.290 um (8,925.1 um2) | lane-6, eb14e96 (`make target-utilization`) |
 | Top die | | 888.300 x 154.440 um (137,189.1 um2) | top-7, 23ee16b |
 | Channels between lanes | at most 12 um | 9.936 um | top-7, 23ee16b (`make target-channels`) |
-| SLVT share | at most 35% of cells | lane 11.8% (after its ECO), top 4.5% (after its clock tree) | lane-6, top-7 (`make target-slvt`) |
-| Lane setup, SS, extracted | 0 ps | -4.39 ps on 6 endpoints (`lane_take` into clock gate enables) | lane-6 ECO 2 sign-off, c4e98b5 |
-| Lane hold, extracted | 0 ps | +4.45 ps at FF | lane-6 ECO 2 sign-off, c4e98b5 |
-| Lane static IR drop | 1% per rail | 0.54% VDD, 0.52% VSS | lane-6 sign-off, c4e98b5 |
-| Lane clock pin slew at TT | 60 ps | 33.7 ps | lane-6 sign-off, c4e98b5 |
-| Lane port register skew | 44.45 ps (5%) | 38.3 ps at SS | lane-6 sign-off, c4e98b5 |
-| Lane power at TT (workload) | none | 34.7 mW | lane-6 sign-off, c4e98b5 |
-| Lane DRC, LVS, equivalence, gate-level bench | pass | all pass | lane-6 sign-off, c4e98b5 |
-| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, slack and record open | lane-6 ECO 2 sign-off, c4e98b5 |
+| SLVT share | at most 35% of cells | lane 11.8% (after ECO 2), top 4.5% (after its clock tree) | lane-6, top-7 (`make target-slvt`) |
+| Lane setup, SS, extracted | 0 ps | +4.64 ps (`lane_take` into a word clock gate enable) | lane-6 ECO 3 sign-off, 59e4423 |
+| Lane hold, extracted | 0 ps | +3.88 ps at FF | lane-6 ECO 3 sign-off, 59e4423 |
+| Lane static IR drop | 1% per rail | 0.54% worst rail | lane-6 ECO 3 sign-off, 59e4423 |
+| Lane clock pin slew at TT | 60 ps | 33.75 ps | lane-6 ECO 3 sign-off, 59e4423 |
+| Lane port register skew | 44.45 ps (5%) | 39.56 ps at SS | lane-6 ECO 3 sign-off, 59e4423 |
+| Lane power at TT (workload) | none | 34.72 mW | lane-6 ECO 3 sign-off, 59e4423 |
+| Lane DRC, LVS, equivalence, gate-level bench | pass | all pass | lane-6 ECO 3 sign-off, 59e4423 |
+| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS: 27 passed, recorded in `runs/signoff.csv` | lane-6 ECO 3 sign-off, 59e4423 |
 | Top setup and hold at SS after the clock tree | 0 ps | -65.1 ps and -12.8 ps (flow's estimate, placement wires) | top-8, 8e7cf64 |
 | Top setup and hold on the global routes, no repair | 0 ps | M2-M7: -400.3 ps and -171.9 ps, TNS -76,665 ps; M2-M8: -229.8 ps and -84.2 ps, TNS -12,433 ps; after repair (trial, M2-M8): -121.9 ps and -39.6 ps | top-8, 79ce3ad and 8e7cf64 |
 | Top global route overflow | none | M2-M7: 123 tracks, 106 at the corner between lanes 3 and 4; M2-M8: none | top-8, 79ce3ad and 8e7cf64 |
@@ -61,8 +61,8 @@ in `runs/index.rst`.
 | Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, 7764cf9 |
 | Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane in all 11 bench runs | bench, beae372 (`make target-latency`) |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 7764cf9 |
-| Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | lane-6 sign-off, c4e98b5 |
-| Coverage of the RTL (lines, branches) | 90%, 90% | top 100%, 97.5% (159 of 163); lane 100%, 100% | coverage, 7764cf9; lane-6 sign-off, c4e98b5 |
+| Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | lane-6 ECO 3 sign-off, 59e4423 |
+| Coverage of the RTL (lines, branches) | 90%, 90% | top 100%, 97.5% (159 of 163); lane 100%, 100% | coverage, 7764cf9; lane-6 ECO 3 sign-off, 59e4423 |
 | Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5 |
 | Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 on top-8's routed netlist | `make scan-sim`, top-8 |
 
