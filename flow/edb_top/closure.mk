@@ -5,8 +5,13 @@
 # routes took setup from -229.8 to -121.9 ps (runs/top_route8.rst).
 TOP_GRT_REPAIR = 1
 
+# Hold buffers that the repair on the global routes may add, in percent of the cells. In top-9
+# the first 500 took hold TNS from -6,700 to -380 ps and the next 220 only to -300 ps, one an
+# iteration, with the MAC credit registers' -86.9 ps left as it was.
+TOP_GRT_HOLD_BUFFER_PERCENT = 2
+
 # Balance the register groups, the lanes' clock pins, the lane-side registers and the ring tree
-# again on the global routes, ahead of the repair
+# again on the global routes, ahead of the repair (flow/edb_top/grt_balance.tcl)
 TOP_GRT_CLOCK_BALANCE = 1
 
 # Detailed routing takes 14 threads, pinned, since it is most of the top's run time.

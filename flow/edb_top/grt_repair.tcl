@@ -1,10 +1,12 @@
 # Top repair on the global routes
 
-# Reads the global routes of the top's routing stage, repairs slew, capacitance, fanout, setup
-# and hold on their parasitics, and routes the changed nets again with the overflow allowance.
-# With EDB_GRT_REPAIR at 0 it passes the global routes on as they stand.
+# Reads the global routes of the top's routing stage, after the clock balance if there was one,
+# repairs slew, capacitance, fanout, setup and hold on their parasitics, and routes the changed
+# nets again with the overflow allowance. With EDB_GRT_REPAIR at 0 it passes the global routes
+# on as they stand. The repair runs in a session of its own, since repair_design stopped with
+# EST-0104 (inconsistent parasitics state) in the session that had balanced the clock.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt_routes.odb 5_1_grt_routes.sdc
+load_design $::env(EDB_GRT_SOURCE).odb $::env(EDB_GRT_SOURCE).sdc
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -15,32 +17,6 @@ source $::env(EDB_TOP_DIR)/layers.tcl
 
 proc edb_route {args} {
   global_route {*}$args -allow_congestion -congestion_iterations $::env(EDB_GRT_INCREMENTAL_ITERATIONS) -verbose
-}
-
-# Balance the clock again on the global routes
-# The tree was balanced on placement wires, which run straight over the lanes, while the global
-# routes go round them and climb to M4 and above: on top-8's routes the gated register groups
-# came out 775 to 956 ps and the lane-side registers 767 to 1032 ps.
-# The constraints are read again before and after, so that the port budgets count from
-# registers near the mean arrival that the balance leaves.
-if {$::env(EDB_GRT_CLOCK_BALANCE)} {
-  set ::clock_tree_built 1
-  source $::env(EDB_SDC)
-  set_propagated_clock [all_clocks]
-  source $::env(EDB_TOP_DIR)/clock_balance.tcl
-  estimate_parasitics -global_routing
-  edb_rebalance {edb_route -start_incremental} {
-    detailed_placement
-    edb_route -end_incremental
-    estimate_parasitics -global_routing
-  }
-  source $::env(EDB_SDC)
-  set_propagated_clock [all_clocks]
-  puts [format "Clock: core registers at %.1f ps, ring registers at %.1f ps on the global routes" \
-    [mean_clock_arrival core_clk slow] [mean_clock_arrival ring_clk slow]]
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
 }
 
 if {!$::env(EDB_GRT_REPAIR)} {
@@ -63,10 +39,7 @@ if {!$::env(EDB_GRT_REPAIR)} {
   if {[info exists ::env(EDB_HOLD_CELLS)]} {
     unset_dont_use $::env(EDB_HOLD_CELLS)
   }
-  set repair_options {}
-  if {[info exists ::env(EDB_HOLD_BUFFER_PERCENT)]} {
-    lappend repair_options -max_buffer_percent $::env(EDB_HOLD_BUFFER_PERCENT)
-  }
+  set repair_options [list -max_buffer_percent $::env(EDB_GRT_HOLD_BUFFER_PERCENT)]
   repair_timing_helper {*}$repair_options
   edb_route -start_incremental
   detailed_placement

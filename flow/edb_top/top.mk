@@ -103,12 +103,23 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/stamps/grt.in
 top-grt: $(TOP_BUILD)/grt.done
 
 include flow/edb_top/closure.mk
-TOP_grt_repair_INPUTS = $(TOP_BUILD)/stamps/grt.in flow/edb_top/grt_repair.tcl flow/edb_top/closure.mk \
-  flow/edb_top/clock_balance.tcl
-$(TOP_BUILD)/stamps/grt_repair.in: | $(TOP_BUILD)/grt.done
+
+# Clock balance on the global routes, in a session of its own
+TOP_grt_balance_INPUTS = $(TOP_BUILD)/stamps/grt.in flow/edb_top/grt_balance.tcl flow/edb_top/clock_balance.tcl
+$(TOP_BUILD)/stamps/grt_balance.in: | $(TOP_BUILD)/grt.done
+$(TOP_BUILD)/grt_balance.done: $(TOP_BUILD)/stamps/grt_balance.in
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/edb_top/grt_balance.tcl RUN_LOG_NAME_STEM=5_1_grt_balance
+	touch $@
+top-grt-balance: $(TOP_BUILD)/grt_balance.done
+
+# Repair on the global routes, from the balanced clock or the routes as they stand
+TOP_GRT_SOURCE = $(if $(filter 1,$(TOP_GRT_CLOCK_BALANCE)),grt_balance,grt)
+TOP_grt_repair_INPUTS = $(TOP_BUILD)/stamps/$(TOP_GRT_SOURCE).in flow/edb_top/grt_repair.tcl flow/edb_top/closure.mk
+$(TOP_BUILD)/stamps/grt_repair.in: | $(TOP_BUILD)/$(TOP_GRT_SOURCE).done
 $(TOP_BUILD)/grt_repair.done: $(TOP_BUILD)/stamps/grt_repair.in
-	$(TOP_FLOW) EDB_GRT_REPAIR=$(TOP_GRT_REPAIR) EDB_GRT_CLOCK_BALANCE=$(TOP_GRT_CLOCK_BALANCE) run RUN_SCRIPT=$(CURDIR)/flow/edb_top/grt_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_FLOW) EDB_GRT_REPAIR=$(TOP_GRT_REPAIR) EDB_GRT_HOLD_BUFFER_PERCENT=$(TOP_GRT_HOLD_BUFFER_PERCENT) \
+	  EDB_GRT_SOURCE=$(if $(filter 1,$(TOP_GRT_CLOCK_BALANCE)),5_1_grt_balanced,5_1_grt_routes) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/edb_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt
 	touch $@
 top-grt-repair: $(TOP_BUILD)/grt_repair.done
 
@@ -139,7 +150,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/stamps/eco.in
 	touch $@
 top-eco: $(TOP_BUILD)/eco.done
 
-.PHONY: top-cts top-grt top-grt-repair top-route top-eco
+.PHONY: top-cts top-grt top-grt-balance top-grt-repair top-route top-eco
 
 # Bump feed points for sign-off's drop analysis, from the top's supply grid
 # Bumps stand on a 40 um grid with 16 um pads, VDD and VSS alternating.
