@@ -5,10 +5,10 @@
 # routes took setup from -229.8 to -121.9 ps (runs/top_route8.rst).
 TOP_GRT_REPAIR = 1
 
-# Hold buffers that the repair on the global routes may add, in percent of the cells. In top-9
-# the first 500 took hold TNS from -6,700 to -380 ps and the next 220 only to -300 ps, one an
-# iteration, with the MAC credit registers' -86.9 ps left as it was.
-TOP_GRT_HOLD_BUFFER_PERCENT = 2
+# Iterations of hold repair on the global routes, about one buffer each. In top-9 the first 500
+# took hold TNS from -6,700 to -380 ps, the next 100 to -299 ps and the 220 after that nothing,
+# with the MAC credit registers' -86.9 ps left as it was; a cap of 2% of the cells did not stop it.
+TOP_GRT_HOLD_ITERATIONS = 600
 
 # Balance the register groups, the lanes' clock pins, the lane-side registers and the ring tree
 # again on the global routes, ahead of the repair (flow/edb_top/grt_balance.tcl)

@@ -39,8 +39,8 @@ if {!$::env(EDB_GRT_REPAIR)} {
   if {[info exists ::env(EDB_HOLD_CELLS)]} {
     unset_dont_use $::env(EDB_HOLD_CELLS)
   }
-  set repair_options [list -max_buffer_percent $::env(EDB_GRT_HOLD_BUFFER_PERCENT)]
-  repair_timing_helper {*}$repair_options
+  repair_timing_helper -setup
+  repair_timing_helper -hold -max_iterations $::env(EDB_GRT_HOLD_ITERATIONS)
   edb_route -start_incremental
   detailed_placement
   edb_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -46,7 +46,7 @@ in `runs/index.rst`.
 | Lane port register skew | 44.45 ps (5%) | 39.56 ps at SS | lane-6 ECO 3 sign-off, 59e4423 |
 | Lane power at TT (workload) | none | 34.72 mW | lane-6 ECO 3 sign-off, 59e4423 |
 | Lane DRC, LVS, equivalence, gate-level bench | pass | all pass | lane-6 ECO 3 sign-off, 59e4423 |
-| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS: 27 passed, recorded in `runs/signoff.csv` | lane-6 ECO 3 sign-off, 59e4423 |
+| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS: 27 passed with `--record`, which wrote `runs/signoff.csv`; a second whole run passed 28, record included | lane-6 ECO 3 sign-off, 59e4423 |
 | Top setup and hold at SS after the clock tree | 0 ps | -65.1 ps and -12.8 ps (flow's estimate, placement wires) | top-8, 8e7cf64 |
 | Top setup and hold on the global routes, no repair | 0 ps | M2-M7: -400.3 ps and -171.9 ps, TNS -76,665 ps; M2-M8: -229.8 ps and -84.2 ps, TNS -12,433 ps; after repair (trial, M2-M8): -121.9 ps and -39.6 ps | top-8, 79ce3ad and 8e7cf64 |
 | Top global route overflow | none | M2-M7: 123 tracks, 106 at the corner between lanes 3 and 4; M2-M8: none | top-8, 79ce3ad and 8e7cf64 |
@@ -121,7 +121,8 @@ lane through placement with the floorplan and scan check (and its failing bad in
 | `make top-place` | the top through detailed placement against the lane's abstract |
 | `make lane-check`, `make top-check` | the floorplan and scan checks |
 | `make lane-eco` | the lane's timing ECO on its routed database |
-| `make top-cts`, `make top-grt`, `make top-grt-repair`, `make top-route`, `make top-eco` | the top's clock tree with the lane branches, global routing, repair on the global routes (off in the first pass), detailed routing to GDS, and the ECO on the routed top (not yet run) |
+| `signoff run ... --record` | writes a passing run's figures to `runs/signoff.csv`, which the record check compares later runs with |
+| `make top-cts`, `make top-grt`, `make top-grt-balance`, `make top-grt-repair`, `make top-route`, `make top-eco` | the top's clock tree with the lane branches and the group balance, global routing, the clock balance again on the global routes, repair on the global routes, detailed routing to GDS, and the ECO on the routed top (not yet run) |
 | `make top-bumps` | the bump feed points for sign-off's drop analysis (`signoff/edb_top.bumps.toml`) |
 | `make signoff` | both levels from the sources to GDS, both whole sign-off runs and every check below |
 | `make scan-sim`, `make fourstate`, `make flat-timing`, `make targets` | the project's own checks: scan shift through every chain, four-state reset simulation, flat timing across both levels, and the targets that sign-off does not measure; each has a `-bad` target that shows it failing on a bad input |
