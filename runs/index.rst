@@ -172,7 +172,7 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - sign-off +3.88
      - 0
      - 0 router violations; sign-off DRC and LVS passed
-     - 7 clock gates and 55 buffers swapped in place, 15 cells changed
+     - 62 cells swapped to another Vt in place (7 clock gates), 15 cells changed
      - :doc:`lane_eco`
    * - top-cts 1, 3, 4
      - edb_top

@@ -5,10 +5,12 @@
 # routes took setup from -229.8 to -121.9 ps (runs/top_route8.rst).
 TOP_GRT_REPAIR = 1
 
-# Iterations of hold repair on the global routes, about one buffer each. In top-9 the first 500
-# took hold TNS from -6,700 to -380 ps, the next 100 to -299 ps and the 220 after that nothing,
-# with the MAC credit registers' -86.9 ps left as it was; a cap of 2% of the cells did not stop it.
-TOP_GRT_HOLD_ITERATIONS = 600
+# Hold repair on the global routes. In top-9 it took hold TNS from -6,700 to -380 ps in 500
+# iterations of about one buffer each, to -299 ps in 100 more, and then went on adding a buffer
+# an iteration for no gain, with the MAC credit registers' -86.9 ps left as it was. Neither
+# -max_buffer_percent 2 nor -max_iterations 600 stopped it, so hold is left to the ECO on the
+# routed top for now.
+TOP_GRT_HOLD_REPAIR = 0
 
 # Balance the register groups, the lanes' clock pins, the lane-side registers and the ring tree
 # again on the global routes, ahead of the repair (flow/edb_top/grt_balance.tcl)

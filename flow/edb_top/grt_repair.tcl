@@ -40,7 +40,9 @@ if {!$::env(EDB_GRT_REPAIR)} {
     unset_dont_use $::env(EDB_HOLD_CELLS)
   }
   repair_timing_helper -setup
-  repair_timing_helper -hold -max_iterations $::env(EDB_GRT_HOLD_ITERATIONS)
+  if {$::env(EDB_GRT_HOLD_REPAIR)} {
+    repair_timing_helper -hold
+  }
   edb_route -start_incremental
   detailed_placement
   edb_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
