@@ -209,9 +209,9 @@ ci: check-lock model
 
 .PHONY: ci-flow
 # The top's early check needs only the lane's pins and a timing view, so CI takes the
-# abstract from placement and skips the lane's clock tree.
+# placed lane's views, as the top's early stages do, and skips the lane's clock tree.
 ci-flow: lane-ci lane-early
-	$(MAKE) lane-abstract LANE_ABSTRACT_SOURCE=3_place
+	$(MAKE) top-place-abstract
 	$(MAKE) top-early
 
 # Sign-off of both levels from the sources, then the project's own checks
@@ -226,6 +226,7 @@ SIGNOFF_CHECK_VARS = FLAT_LANE_RUN=$(SIGNOFF_LANE) FLAT_TOP_RUN=$(SIGNOFF_TOP) \
 .PHONY: signoff signoff-checks handoff
 signoff:
 	$(MAKE) lane-route
+	$(MAKE) top-place-abstract
 	$(MAKE) lane-abstract
 	$(MAKE) top-route
 	@failed=""; \

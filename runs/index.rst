@@ -218,3 +218,14 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 11 router violations
      - 20,669 after synthesis, 76,038 final
      - :doc:`top_route8`
+   * - top-9
+     - edb_top
+     - 5da0228 with 7764cf9's RTL; lane-6 ECO 2 views in every stage
+     - repair on the global routes; detailed routing lost with the machine
+     - -22.0 (tree), -318.0 (global routes, balanced), -98.2 (after setup repair)
+     - -33,121 (global routes, balanced), -1,750 (after setup repair)
+     - -20.2 (tree), -50.4 (global routes, balanced)
+     - 30 (M2-M7)
+     - not routed
+     - 20,669 after synthesis
+     - :doc:`top_route9`

@@ -6,6 +6,15 @@ TOP_RTL ?= rtl/edb_pkg.sv rtl/edb_secded_pkg.sv rtl/lib/edb_sync.sv rtl/lib/edb_
 LANE_ABSTRACT ?= build/edb_lane/abstract
 LANE_ABSTRACT_FILES = $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_slow.lib $(LANE_ABSTRACT)/edb_lane_fast.lib
 
+# The top's synthesis, floorplan and placement need only the lane's outline, pins and a timing
+# view with ideal clocks, so they read the views of the placed lane and can run while the lane
+# is routed. The clock tree and every stage after it read the routed lane's views, whose clock
+# latency the tree balances against. The lane's pins and outline are set by its floorplan, so
+# the two LEF views give the same macro.
+TOP_PLACE_ABSTRACT ?= build/edb_lane/abstract-place
+TOP_PLACE_ABSTRACT_FILES = $(TOP_PLACE_ABSTRACT)/edb_lane.lef $(TOP_PLACE_ABSTRACT)/edb_lane_slow.lib \
+  $(TOP_PLACE_ABSTRACT)/edb_lane_fast.lib
+
 TOP_BUILD = build/edb_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -15,47 +24,56 @@ TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   LANE_ABSTRACT="$(abspath $(LANE_ABSTRACT))" \
   DONT_USE_CELLS="$(DONT_USE)"
 
+# The early stages' flow, with the placed lane's views
+TOP_PLACE_FLOW = $(TOP_FLOW) LANE_ABSTRACT="$(abspath $(TOP_PLACE_ABSTRACT))"
+
 TOP_SDC = constraints/edb_top.func.sdc constraints/edb_common.sdc
-TOP_CONFIG = flow/edb_top/config.mk flow/common/parasitics.tcl $(TOP_SDC) $(LANE_ABSTRACT_FILES)
+TOP_CONFIG_COMMON = flow/edb_top/config.mk flow/common/parasitics.tcl $(TOP_SDC)
+TOP_PLACE_CONFIG = $(TOP_CONFIG_COMMON) $(TOP_PLACE_ABSTRACT_FILES)
+TOP_CONFIG = $(TOP_CONFIG_COMMON) $(LANE_ABSTRACT_FILES)
 
 # Inputs of each top stage, by content
-TOP_synth_INPUTS = $(TOP_RTL) $(TOP_CONFIG)
-TOP_floorplan_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_CONFIG) \
+TOP_synth_INPUTS = $(TOP_RTL) $(TOP_PLACE_CONFIG)
+TOP_floorplan_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLACE_CONFIG) \
   flow/edb_top/floorplan.tcl flow/edb_top/pins.tcl flow/edb_top/macros.tcl flow/edb_top/pdn.tcl \
   flow/common/scan_swap.tcl flow/common/check_macros.tcl flow/common/check_supply.tcl flow/common/checks.tcl
-TOP_gpl_INPUTS = $(TOP_BUILD)/stamps/floorplan.in $(TOP_CONFIG) \
+TOP_gpl_INPUTS = $(TOP_BUILD)/stamps/floorplan.in $(TOP_PLACE_CONFIG) \
   flow/edb_top/place.tcl flow/common/scan_stitch.tcl flow/common/check_place.tcl flow/common/checks.tcl
-TOP_place_INPUTS = $(TOP_BUILD)/stamps/gpl.in $(TOP_CONFIG) flow/edb_top/release.tcl flow/common/check_detail.tcl
+TOP_place_INPUTS = $(TOP_BUILD)/stamps/gpl.in $(TOP_PLACE_CONFIG) flow/edb_top/release.tcl flow/common/check_detail.tcl
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-check top-check-bad top-clean
+.PHONY: top-synth top-floorplan top-gpl top-place top-check top-check-bad top-clean top-place-abstract
+
+# The placed lane's views for the top's early stages
+top-place-abstract: $(LANE_BUILD)/place.done
+	$(MAKE) --no-print-directory lane-abstract LANE_ABSTRACT_SOURCE=3_place LANE_ABSTRACT=$(TOP_PLACE_ABSTRACT)
 
 $(TOP_BUILD)/stamps/%.in: FORCE
 	@scripts/stamp $@ $(TOP_$*_INPUTS)
 
 # Top synthesis, lanes as black boxes
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/stamps/synth.in
-	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_PLACE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 top-synth: $(TOP_BUILD)/synth.done
 
 # Top floorplan, lanes, pins, taps and supply grid
 $(TOP_BUILD)/stamps/floorplan.in: | $(TOP_BUILD)/synth.done
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/stamps/floorplan.in
-	$(TOP_FLOW) do-floorplan
+	$(TOP_PLACE_FLOW) do-floorplan
 	touch $@
 top-floorplan: $(TOP_BUILD)/floorplan.done
 
 # Top global placement, with the scan chains stitched after the first pass
 $(TOP_BUILD)/stamps/gpl.in: | $(TOP_BUILD)/floorplan.done
 $(TOP_BUILD)/gpl.done: $(TOP_BUILD)/stamps/gpl.in
-	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_PLACE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 top-gpl: $(TOP_BUILD)/gpl.done
 
 # Top repair and detailed placement
 $(TOP_BUILD)/stamps/place.in: | $(TOP_BUILD)/gpl.done
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/stamps/place.in
-	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_PLACE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 top-place: $(TOP_BUILD)/place.done
 
@@ -86,7 +104,7 @@ top-picture: $(TOP_BUILD)/place.done
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_placed.boxes $(TOP_BUILD)/top_placed.png 1800 320
 
 # Top clock tree, with hold repair
-TOP_cts_INPUTS = $(TOP_BUILD)/stamps/place.in flow/edb_top/cts.mk flow/common/post_cts.tcl \
+TOP_cts_INPUTS = $(TOP_BUILD)/stamps/place.in $(TOP_CONFIG) flow/edb_top/cts.mk flow/common/post_cts.tcl \
   flow/edb_top/clock.tcl flow/edb_top/clock_lanes.tcl flow/edb_top/clock_balance.tcl flow/edb_top/post_cts.tcl
 $(TOP_BUILD)/stamps/cts.in: | $(TOP_BUILD)/place.done
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/stamps/cts.in
