@@ -126,6 +126,7 @@ LANE_ABSTRACT_RUN = $(LANE_FLOW) $(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),FLOW
   EDB_TYPICAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 lane-abstract: $(LANE_BUILD)/$(if $(filter 3_%,$(LANE_ABSTRACT_SOURCE)),place,$(if $(filter 4_%,$(LANE_ABSTRACT_SOURCE)),cts,eco)).done
 	rm -f $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_*.lib $(LANE_ABSTRACT)/edb_lane.gds
+	mkdir -p $(LANE_ABSTRACT)
 	$(if $(filter 6_%,$(LANE_ABSTRACT_SOURCE)),cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_ABSTRACT)/edb_lane.gds)
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(LANE_ABSTRACT_RUN) EDB_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast

@@ -21,6 +21,69 @@ set_placement_padding -global \
 # Scarcer M2 and M3 move long routes up.
 source $::env(EDB_TOP_DIR)/layers.tcl
 
+# Keep the top's routing out of each lane's whole outline on the layers that the lane obstructs
+
+# The top's floorplan reads the placed lane's abstract, whose obstruction spans the lane's core
+# (0.540 to 100.548 um across), while the routed lane's wires reach 0.283 to 100.643 um. Each
+# lane instance gets a routing blockage on every layer that its master obstructs, from the
+# outline's edge to the obstruction's edge, so that the top routes clear of the routed lane
+# whichever abstract it read. The lane's signal pins lie 1.044 um or more inside its outline.
+proc edb_lane_keepout {block} {
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set width [$master getWidth]
+    set height [$master getHeight]
+    # The obstruction's extent across the lane, by layer, in the master's frame
+    set extent {}
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+      set name [$layer getName]
+      set low [$box xMin]
+      set high [$box xMax]
+      if {[dict exists $extent $name]} {
+        lassign [dict get $extent $name] old_low old_high
+        set low [expr {min($low, $old_low)}]
+        set high [expr {max($high, $old_high)}]
+      }
+      dict set extent $name [list $low $high]
+    }
+    # Strips run the lane's full height, so only the orientation's mirror in x matters
+    set bbox [$inst getBBox]
+    set orient [$inst getOrient]
+    switch -- $orient {
+      R0 - MX { set mirror 0 }
+      MY - R180 { set mirror 1 }
+      default { error "Lane keep-out: [$inst getName] has orientation $orient" }
+    }
+    dict for {name span} $extent {
+      lassign $span low high
+      set layer [$tech findLayer $name]
+      foreach strip [list [list 0 $low] [list $high $width]] {
+        lassign $strip x1 x2
+        if {$x2 <= $x1} continue
+        if {$mirror} {
+          set left [expr {[$bbox xMax] - $x2}]
+          set right [expr {[$bbox xMax] - $x1}]
+        } else {
+          set left [expr {[$bbox xMin] + $x1}]
+          set right [expr {[$bbox xMin] + $x2}]
+        }
+        odb::dbObstruction_create $block $layer $left [$bbox yMin] $right [$bbox yMax]
+        incr count
+      }
+    }
+  }
+  puts "Lane keep-out: $count routing blockages beside the lanes' obstructions"
+  if {$count == 0} {
+    error "Lane keep-out: no lane obstruction found"
+  }
+}
+edb_lane_keepout [ord::get_db_block]
+
 pin_access
 global_route -allow_congestion -congestion_iterations $::env(EDB_GRT_ITERATIONS) -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt

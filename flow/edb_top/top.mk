@@ -9,8 +9,10 @@ LANE_ABSTRACT_FILES = $(LANE_ABSTRACT)/edb_lane.lef $(LANE_ABSTRACT)/edb_lane_sl
 # The top's synthesis, floorplan and placement need only the lane's outline, pins and a timing
 # view with ideal clocks, so they read the views of the placed lane and can run while the lane
 # is routed. The clock tree and every stage after it read the routed lane's views, whose clock
-# latency the tree balances against. The lane's pins and outline are set by its floorplan, so
-# the two LEF views give the same macro.
+# latency the tree balances against. The lane's pins and outline are set by its floorplan and
+# are the same in both views; the routed lane's obstruction reaches 0.26 um nearer its west
+# and east edges, and the top's global routing keeps the whole outline clear
+# (flow/edb_top/global_route.tcl).
 TOP_PLACE_ABSTRACT ?= build/edb_lane/abstract-place
 TOP_PLACE_ABSTRACT_FILES = $(TOP_PLACE_ABSTRACT)/edb_lane.lef $(TOP_PLACE_ABSTRACT)/edb_lane_slow.lib \
   $(TOP_PLACE_ABSTRACT)/edb_lane_fast.lib
