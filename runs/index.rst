@@ -218,6 +218,17 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 11 router violations
      - 20,669 after synthesis, 76,038 final
      - :doc:`top_route8`
+   * - lane-7
+     - edb_lane
+     - 3d45ccb with 7764cf9's RTL
+     - GDS, ECO, whole sign-off: SIGNOFF PASS (27)
+     - -26.1 (route, flow), +6.48 (ECO, flow), +4.64 (sign-off, SS)
+     - -129.0 (route, flow), 0 (ECO)
+     - +2.0 (route, flow), +3.88 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 21,073 after synthesis
+     - :doc:`lane_eco`
    * - top-9
      - edb_top
      - 5da0228 with 7764cf9's RTL; lane-6 ECO 2 views in every stage

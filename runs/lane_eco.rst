@@ -135,3 +135,21 @@ The margins are thin: +4.6 ps of setup at SS and +3.9 ps of hold at FF. The flow
 ``scan_in[3]`` into a staging entry's scan input at -0.05 ps of hold, a port path that the
 flow's repair cannot pad; sign-off reads it as met. Hold inside a block has read 4 to 6 ps
 worse in flat timing than alone, so that path is one to watch there.
+
+Lane-7: the lane rebuilt from its sources
+-----------------------------------------
+
+The machine that held lane-6 was replaced and the build area started empty. Run lane-7 built
+the lane again with ``make lane-abstract`` at commit 3d45ccb: synthesis to GDS, the ECO on the
+routed lane in one pass of ``flow/common/eco.tcl`` (which now holds all three rounds' steps),
+and the views for the top. Synthesis gave 21,073 cells. Detailed routing went from 16,205
+violations to 4,363, 3,755, 197, 3 and 0 in 80 minutes at 8 threads, and ended at -26.1 ps of
+setup (TNS -129.0 ps) and +2.0 ps of hold in the flow's report. The ECO made the same edits as
+ECO 3: the same 7 clock gates and 33 hold buffers to SLVT, and 15 cells new, resized or moved
+with 32 nets routed again (661 violations to 0 in five iterations). The flow then read +6.48 ps
+of setup and -0.05 ps of hold (``scan_in[3]``), as after ECO 3.
+
+The whole sign-off (``signoff run signoff/edb_lane.toml -j 6 --record``, 20 minutes) passed 27
+checks, with the figures of the ECO 3 run: setup +4.644 ps at SS, hold +3.875 ps at FF, 34.717
+mW, 219,900 um of wire; ``runs/signoff.csv`` was written again unchanged. The summary lines are
+in ``runs/excerpts/lane7_signoff.txt``.

@@ -98,12 +98,16 @@ top-check-bad: $(TOP_BUILD)/place.done
 	  echo "the top check failed on the bad floorplan, as it must"; \
 	fi
 
-# Top picture of the placed database
-.PHONY: top-picture
+# Top pictures of the placed and the routed database
+.PHONY: top-picture top-picture-routed
 top-picture: $(TOP_BUILD)/place.done
 	EDB_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_placed.boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_placed.boxes $(TOP_BUILD)/top_placed.png 1800 320
+top-picture-routed: $(TOP_BUILD)/route.done
+	EDB_PICTURE_ODB=$(TOP_RESULTS)/6_final.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_routed.boxes \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_routed.boxes $(TOP_BUILD)/top_routed.png 1800 320
 
 # Top clock tree, with hold repair
 TOP_cts_INPUTS = $(TOP_BUILD)/stamps/place.in $(TOP_CONFIG) flow/edb_top/cts.mk flow/common/post_cts.tcl \

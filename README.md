@@ -18,16 +18,18 @@ after its ECO, with fill in grey.
 
 ## State
 
-The RTL is frozen at commit 7764cf9 (Specification, section RTL freeze). The lane is routed to
-GDS, repaired by an ECO on its routed database, and its whole sign-off ends SIGNOFF OPEN with
-one miss: setup -4.4 ps on six clock gate enables. The top (run top-8) is routed to a GDS, with
-detailed routing capped at five iterations and no repair on its global routes, so that the
-first pass reached a GDS; that run routed signals on M8, which the specification keeps for the
-supply, and the flow has gone back to M7 since (commit b22e17f). The top's whole sign-off run
-was stopped by the machine running out of memory; runs of its check groups pass bench,
-gatesim, coverage, mutants, equivalence, crossings, LVS and the rest of the logic and layout
-checks, and fail slack, clocks, electrical (an unbuffered `scan_en`), IR drop (VDD), routing
-and DRC, the last two from the M8 wires (`runs/top_route8.rst`). Neither level is signed off. The table gives each target
+The RTL is frozen at commit 7764cf9 (Specification, section RTL freeze). The lane is signed
+off: its whole sign-off run passes (SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv`),
+first on run lane-6 after its third ECO (commit 59e4423) and again on run lane-7, which rebuilt
+the lane from its sources on a new machine with `make lane-abstract` and repeated lane-6's
+sign-off figures exactly. The top is not signed off. Its last GDS is run top-8's (routed with signals on
+M8, which the specification keeps for the supply), whose sign-off ran by check groups only.
+Run top-9 reached repair on the global routes before the machine holding it was replaced. Run
+top-10 (`runs/top_route10.rst`) has the clock balanced on the global routes, setup repair there
+(-78.6 ps and TNS -520 ps on the global routes at SS, no hold repair), and was in detailed
+routing on M2 to M7 when this state was written: its first pass ended with 46,021 violations
+in 41 minutes, against top-8's 18,817 with M8 open to signals. No whole sign-off run of the top
+has finished. The table gives each target
 against what has been measured, with the run and commit that measured it; the runs are listed
 in `runs/index.rst`.
 
@@ -46,10 +48,11 @@ in `runs/index.rst`.
 | Lane port register skew | 44.45 ps (5%) | 39.56 ps at SS | lane-6 ECO 3 sign-off, 59e4423 |
 | Lane power at TT (workload) | none | 34.72 mW | lane-6 ECO 3 sign-off, 59e4423 |
 | Lane DRC, LVS, equivalence, gate-level bench | pass | all pass | lane-6 ECO 3 sign-off, 59e4423 |
-| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS: 27 passed with `--record`, which wrote `runs/signoff.csv`; a second whole run passed 28, record included | lane-6 ECO 3 sign-off, 59e4423 |
-| Top setup and hold at SS after the clock tree | 0 ps | -65.1 ps and -12.8 ps (flow's estimate, placement wires) | top-8, 8e7cf64 |
+| Whole sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS: 27 passed with `--record`, which wrote `runs/signoff.csv`; a second whole run passed 28, record included; lane-7, rebuilt from the sources, passed 27 with `--record` and the same figures | lane-6 ECO 3 sign-off, 59e4423; lane-7, 3d45ccb |
+| Top setup and hold at SS after the clock tree | 0 ps | top-8: -65.1 ps and -12.8 ps; top-10: -21.7 ps and -19.6 ps (flow's estimate, placement wires) | top-8, 8e7cf64; top-10, dd381ac |
 | Top setup and hold on the global routes, no repair | 0 ps | M2-M7: -400.3 ps and -171.9 ps, TNS -76,665 ps; M2-M8: -229.8 ps and -84.2 ps, TNS -12,433 ps; after repair (trial, M2-M8): -121.9 ps and -39.6 ps | top-8, 79ce3ad and 8e7cf64 |
-| Top global route overflow | none | M2-M7: 123 tracks, 106 at the corner between lanes 3 and 4; M2-M8: none | top-8, 79ce3ad and 8e7cf64 |
+| Top setup and hold on the global routes after the clock balance and setup repair | 0 ps | top-10: balance -305.2 ps and -33.5 ps (TNS -49,595 ps), after setup repair -78.6 ps and -63.2 ps (TNS -520 ps), no hold repair | top-10, dd381ac |
+| Top global route overflow | none | M2-M7: top-8 123 tracks, 106 at the corner between lanes 3 and 4; top-10 133 at the same corner, 11 after repair; M2-M8 (top-8): none | top-8, 79ce3ad and 8e7cf64; top-10, dd381ac |
 | Top setup and hold, extracted (sign-off, func) | 0 ps | setup -181.2 ps at SS (234 endpoints); hold -65.3 ps at SS, -88.2 ps at FF (842 endpoints); shift hold -362.0 ps at SS | top-8 group run, 8e7cf64 |
 | Top static IR drop (sign-off, bumps) | 2% per rail | VDD 128.0%, VSS 4.99% | top-8 group run, 8e7cf64 |
 | Top detailed routing | no violation | 11 after 5 iterations (3 M3 spacing, 8 recheck) | top-8, 8e7cf64 |
@@ -66,22 +69,24 @@ in `runs/index.rst`.
 | Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5 |
 | Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 on top-8's routed netlist | `make scan-sim`, top-8 |
 
-Open items, in the order the next pass takes them: the top's clock, whose branches to the lanes
-and lane-side registers were balanced on placement wires and read 690 to 1032 ps on the global
-routes, since east-west wires go round the lanes below M8 (balance them again on the global
-routes); the top's routing on M2 to M7 without overflow (123 tracks at the corner between lanes
-3 and 4); `scan_en`, which the top's functional SDC holds at 0 in the flow as well, so that it
-was never buffered (free it in the flow as the lane's SDC does); the weak VDD path of the top's
-grid (VDD 128% against VSS 4.99%); repair on the global routes (the stage exists, off in the
-first pass), detailed routing to zero violations, the ECO and the whole sign-off of the top;
-the combined drop and the clock skew over both levels; `make signoff` and `make handoff` run
-end to end (both exist and neither has run whole); the lane's setup miss on `lane_take` into
-the input words' clock gates (Specification, section Budgets); runs/signoff.csv, which takes a
-row only from a passing run. The shadow configuration is placed near the centre of the north
-strip, beside the decision logic that reads it, and not at the west end where the
-specification's floorplan puts it. The flow does not repeat exactly from global routing at 8
-threads (`runs/lane_eco.rst`). The lane's ECO applies no cell bar, and put one OAI21xp33 and
-one HB1xp67 into the lane, which the flow's other stages bar; the top's ECO script applies it.
+Open items, in the order the next pass takes them: detailed routing of the top on M2 to M7 to
+zero violations (top-10's first pass left 46,021, most of them shorts and end-of-line keep-outs
+on M2 and M4; where they lie has not been read); hold at the top, which is not repaired after the clock balance
+on the global routes, since hold repair there went on adding buffers for no gain in top-9
+(`TOP_GRT_HOLD_REPAIR`), and is left to the ECO on the routed top (`make top-eco`, not yet
+run); setup on the long paths from the centre to the west and east lanes (top-10: -78.6 ps at
+`u_arbiter.g_lane[0].u_credit.available` on the global routes); the whole sign-off of the top,
+which has never finished, and with it the checks that read it: flat timing, the combined drop
+and the clock skew over both levels (`make flat-timing`, `make target-ir`, `make
+target-clock`); the top's drop with the new grid, which the flow's analysis reads at 1.12%
+(VDD) and 1.28% (VSS) with the bump feed points and sign-off has not yet judged; `make
+signoff` and `make handoff` run end to end (both exist and neither has run whole). The shadow
+configuration is placed near the centre of the north strip, beside the decision logic that
+reads it, and not at the west end where the specification's floorplan puts it. The lane's
+flow was seen once not to repeat exactly from global routing at 8 threads (`runs/lane_eco.rst`),
+while lane-7, built from the sources in one pass, gave lane-6's sign-off figures exactly. The lane's ECO applies no cell bar, and
+put one OAI21xp33 and one HB1xp67 into the lane, which the flow's other stages bar; the top's
+ECO script applies it.
 
 ## Layout of the repository
 
@@ -118,7 +123,8 @@ lane through placement with the floorplan and scan check (and its failing bad in
 | `make bench-top`, `make mutants-top` | sign-off's bench and mutant checks of `edb_top` |
 | `make lane-place`, `make lane-cts`, `make lane-grt`, `make lane-route` | lane stages; each redoes only what changed in content |
 | `make lane-abstract` | the lane's LEF and Liberty (slow, typical, fast) for the top |
-| `make top-place` | the top through detailed placement against the lane's abstract |
+| `make top-place-abstract` | the placed lane's LEF and Liberty, which the top's synthesis, floorplan and placement read |
+| `make top-place` | the top through detailed placement against the placed lane's abstract |
 | `make lane-check`, `make top-check` | the floorplan and scan checks |
 | `make lane-eco` | the lane's timing ECO on its routed database |
 | `signoff run ... --record` | writes a passing run's figures to `runs/signoff.csv`, which the record check compares later runs with |
