@@ -218,6 +218,17 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 11 router violations
      - 20,669 after synthesis, 76,038 final
      - :doc:`top_route8`
+   * - top-10
+     - edb_top
+     - dd381ac with 7764cf9's RTL; placed lane's views to placement, lane-7's after
+     - detailed routing, second pass (stopped)
+     - -21.7 (tree), -305.2 (global routes, balanced), -78.6 (after setup repair)
+     - -49,595 (global routes, balanced), -520 (after setup repair)
+     - -19.6 (tree), -33.5 (global routes, balanced), -63.2 (after setup repair)
+     - 133 (M2-M7), 11 after repair
+     - 46,021 after the first pass, 22,597 after the second
+     - 32,633 after repair
+     - :doc:`top_route10`
    * - lane-7
      - edb_lane
      - 3d45ccb with 7764cf9's RTL

@@ -90,7 +90,7 @@ in top-10, both at the west end, fed from the decision logic at the centre of th
 Detailed routing
 ----------------
 
-Detailed routing on M2 to M7 started at 14:14 with 14 threads. Its first pass took 41 minutes
+Detailed routing on M2 to M7 ran at 14 threads. Its first pass took 41 minutes
 (peak 26.7 GB) and ended with 46,021 violations, against 18,817 in top-8's first pass, which
 had M8 open to signals:
 
@@ -107,4 +107,11 @@ Cut spacing     0      0      0      0      0      0      2,461
 
 (M1: 28; corner spacing: 4.) Where the violations lie was not read.
 
-ROUTE_STATUS
+The second pass took 55 minutes (peak 30.0 GB) and left 22,597: shorts 3,182 on M2 and 2,537
+on M4, end-of-line keep-outs 2,376 on M2 and 3,936 on M4, metal spacing 1,149 on M3, and
+1,520 cut spacing violations on V3 to V6. The third pass had begun when the session's time
+for runs ran out and the run was stopped, so top-10 has no routed database, no GDS and no
+sign-off. Top-8's routing, with M8 open, had fallen from 18,817 to 11 in five passes; whether
+this one converges on M2 to M7, and how long it takes, is the next run's first question.
+Before it, the violations' places (the route's DRC report) and the congestion around the
+corner between lanes 3 and 4 are to be read.

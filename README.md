@@ -27,9 +27,9 @@ M8, which the specification keeps for the supply), whose sign-off ran by check g
 Run top-9 reached repair on the global routes before the machine holding it was replaced. Run
 top-10 (`runs/top_route10.rst`) has the clock balanced on the global routes, setup repair there
 (-78.6 ps and TNS -520 ps on the global routes at SS, no hold repair), and was in detailed
-routing on M2 to M7 when this state was written: its first pass ended with 46,021 violations
-in 41 minutes, against top-8's 18,817 with M8 open to signals. No whole sign-off run of the top
-has finished. The table gives each target
+routing on M2 to M7 when the session's time for runs ran out: its first pass ended with 46,021
+violations in 41 minutes, against top-8's 18,817 with M8 open to signals, and its second with
+22,597 in 55 minutes. No whole sign-off run of the top has finished. The table gives each target
 against what has been measured, with the run and commit that measured it; the runs are listed
 in `runs/index.rst`.
 
@@ -70,8 +70,8 @@ in `runs/index.rst`.
 | Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 on top-8's routed netlist | `make scan-sim`, top-8 |
 
 Open items, in the order the next pass takes them: detailed routing of the top on M2 to M7 to
-zero violations (top-10's first pass left 46,021, most of them shorts and end-of-line keep-outs
-on M2 and M4; where they lie has not been read); hold at the top, which is not repaired after the clock balance
+zero violations (top-10's first two passes left 46,021 and 22,597, most of them shorts and
+end-of-line keep-outs on M2 and M4; where they lie has not been read); hold at the top, which is not repaired after the clock balance
 on the global routes, since hold repair there went on adding buffers for no gain in top-9
 (`TOP_GRT_HOLD_REPAIR`), and is left to the ECO on the routed top (`make top-eco`, not yet
 run); setup on the long paths from the centre to the west and east lanes (top-10: -78.6 ps at
