@@ -517,35 +517,44 @@ stays at or below 128, so the FIFO never overflows.
 with their pins north or south they would be 3 x 33.6 = 100.8 um, wider than the lane.
 
 **Die outline.** The width is 8 x 100 + 7 x 10 = 870 um, about 880 um with the edges. The
-height is a 60 um north strip + 77 um of lanes + a 6 um south strip = 143 um. Both are
-estimates that rest on the lane area.
+height was first planned as a 60 um north strip + 77 um of lanes + a 6 um south strip =
+143 um. Both were estimates that rest on the lane area, and the north strip was raised to
+75 um for its routing (see North strip).
 
 The first placements measured these outlines. The lane's synthesized cells (20,979 at
 ``STAGE_DEPTH`` 12) with its RAMs give a core of 100.008 x 83.700 um (8,371 um2) at 46%, and
 a lane die of 101.088 x 88.020 um (run lane-4). The top die is 888.678 x 154.170 um
 (137,007 um2), with 9.99 um channels, a 60 um north strip and a 6 um south strip (run top-5).
 
-**North strip.** The lanes' north edge lies at y = 94.23 um and the core ends at 153.36 um.
-The rows start 1.08 um above the lanes (the halo), and the band over each lane holds no cells
-up to 2.16 um above its edge. The landing register takes 18 rows starting three rows under
-the north edge (147.69 to 152.55 um), at about half their area, and the trunk takes the 189
-rows between the band and the landing register (96.39 to 147.42 um, 51.0 um). At every x
-between the repeaters of lane 0 and lane 7 each of the 1,050 broadcast bits passes once, on
-its own row, so the trunk needs 1,050 horizontal tracks across that height, 5.6 a row.
+**North strip.** The strip is 75 um high, and the top die is 888.300 x 169.290 um
+(150,380 um2, run top-20). The lanes' north edge lies at y = 94.23 um and the core ends at
+168.21 um. The rows start 1.08 um above the lanes (the halo), and the band over each lane holds
+no cells up to 2.16 um above its edge. The landing register takes 18 rows starting three rows
+under the north edge, at about half their area, and the trunk takes the 244 rows between the
+band and the landing register (96.39 to 162.27 um, 65.9 um). At every x between the repeaters
+of lane 0 and lane 7 each of the 1,050 broadcast bits passes once, on its own row.
 
-=====  ======  =======  =============  ===============  ==========
-Layer  Pitch   Tracks   Supply share   Global route     Usable
-                                       reserve
-=====  ======  =======  =============  ===============  ==========
-M2     39 nm   1,308    14% (rails)    40%              673
-M4     48 nm   1,063    none           25%              797
-M6     64 nm   797      15% (straps)   15%              577
-=====  ======  =======  =============  ===============  ==========
+The trunk is not the only east-west traffic. The arbiter, occupancy, active and shadow
+configuration logic sits at the centre of the strip, and its own wires cross the centre as
+well. In run top-14, with a 60 um strip, the global routes crossed x = 440 um on 1,985 nets
+(952 of the trunk, 1,033 of the logic) against 175 nets of logic at x = 200 um, and that
+column overflowed at every height of the strip. The strip height is set by that column.
+
+=====  ======  ================  =============  ===============  ==========  ==========
+Layer  Pitch   Tracks at 75 um   Supply share   Global route     Usable at   Usable at
+                                                reserve          75 um       60 um
+=====  ======  ================  =============  ===============  ==========  ==========
+M2     39 nm   1,689             14% (rails)    40%              871         673
+M4     48 nm   1,372             none           25%              1,029       797
+M6     64 nm   1,029             15% (straps)   15%              744         577
+Total                                                            2,644       2,047
+=====  ======  ================  =============  ===============  ==========  ==========
 
 The rails take one M2 track in seven, and the M6 straps (two of 0.288 um every 5.4 um, with
-their spacing) take 12.5 tracks in 84. M4 and M6 give 1,374 usable tracks, so the trunk fills
-76% of them and leaves M2 to the cells' own wiring. The strip is therefore high enough for the
-trunk on M4 and M6 alone. A lower strip would push the trunk onto M2, among the cells' pins.
+their spacing) take 12.5 tracks in 84. At 60 um the centre column needed 97% of the usable
+tracks, and the global router could not place them. At 75 um it needs 75%. The trunk alone
+fills 61% of the usable M4 and M6 tracks (1,773), so it is planned there, with M2 and M3
+left to the cells' own wiring.
 
 **Band above the lanes.** A lane has 1,072 north pins on its 100 um edge, 536 on M3 and 536 on
 M5, so the drops take 19% of the M3 tracks (2,778) and 26% of the M5 tracks (2,083) over the

@@ -7,10 +7,12 @@ TOP_GRT_REPAIR = 1
 
 # Hold repair on the global routes. In top-9 it took hold TNS from -6,700 to -380 ps in 500
 # iterations of about one buffer each, to -299 ps in 100 more, and then went on adding a buffer
-# an iteration for no gain, with the MAC credit registers' -86.9 ps left as it was. Neither
-# -max_buffer_percent 2 nor -max_iterations 600 stopped it, so hold is left to the ECO on the
-# routed top for now.
-TOP_GRT_HOLD_REPAIR = 0
+# an iteration for no gain, with the MAC credit registers' -86.9 ps left as it was, because their
+# driver also feeds paths with little setup slack. Each endpoint that misses hold is now split
+# off with a delay cell of its own first (flow/edb_top/hold_split.tcl), and the repair stops at
+# a cap on the buffers that it adds, 2% of the cells.
+TOP_GRT_HOLD_REPAIR = 1
+TOP_GRT_HOLD_BUFFER_PERCENT = 2
 
 # Balance the register groups, the lanes' clock pins, the lane-side registers and the ring tree
 # again on the global routes, ahead of the repair (flow/edb_top/grt_balance.tcl)

@@ -43,7 +43,10 @@ export LAYER_PARASITICS_FILE = $(EDB_COMMON_DIR)/parasitics.tcl
 # Floorplan
 # The lanes are placed with the pins, and the macro placer then sees them fixed.
 export EDB_LANE_CHANNEL = 10
-export EDB_NORTH_STRIP = 60
+# The north strip carries the trunk and the centre logic's own east-west wires across the die's
+# centre, 1,985 nets at x = 440 um in run top-14, where 60 um gave 2,047 usable tracks and the
+# global routes overflowed. 75 um gives 2,644, so that column is at 75%.
+export EDB_NORTH_STRIP = 75
 export EDB_SOUTH_STRIP = 6
 export EDB_SIDE_STRIP = 5
 export EDB_NORTH_PIN_PITCH = 0.144

@@ -39,34 +39,9 @@ repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_rem
 repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -verbose
 
-# Give each endpoint that hold repair left a delay cell of its own, then repair hold once more.
-# Repair cannot delay a pin whose driver also feeds a path with little setup slack, as at the
-# lane-side registers that take the MAC's credit inputs.
-set delay_master [[ord::get_db] findMaster $::env(EDB_HOLD_SPLIT_CELL)]
-set index 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  set name [get_full_name $endpoint]
-  if {[string first / $name] < 0} continue
-  set iterm [sta::sta_to_db_pin $endpoint]
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    puts [format "ECO: hold at %s left, slack %.1f ps" $name [get_property $path slack]]
-    continue
-  }
-  set split_net [odb::dbNet_create $block "eco_hold_split_net_$index"]
-  set delay [odb::dbInst_create $block $delay_master "eco_hold_split_$index"]
-  [$delay findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $split_net
-  [$delay findITerm Y] connect $split_net
-  $delay setLocation {*}[$inst getLocation]
-  $delay setPlacementStatus PLACED
-  puts [format "ECO: hold at %s split off, slack %.1f ps" $name [get_property $path slack]]
-  incr index
-}
-if {$index} {
-  global_connect
+# Split each endpoint that hold repair left, then repair hold once more
+source $::env(EDB_TOP_DIR)/hold_split.tcl
+if {[edb_hold_split eco]} {
   repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
     -skip_pin_swap -verbose
 }

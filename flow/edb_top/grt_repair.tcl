@@ -40,8 +40,14 @@ if {!$::env(EDB_GRT_REPAIR)} {
     unset_dont_use $::env(EDB_HOLD_CELLS)
   }
   repair_timing_helper -setup
+
+  # Split the endpoints that miss hold, then repair hold with a cap on the buffers.
+  # Uncapped, hold repair on top-9's routes went on adding a buffer an iteration for no gain.
   if {$::env(EDB_GRT_HOLD_REPAIR)} {
-    repair_timing_helper -hold
+    source $::env(EDB_TOP_DIR)/hold_split.tcl
+    edb_hold_split grt
+    estimate_parasitics -global_routing
+    repair_timing_helper -hold -max_buffer_percent $::env(EDB_GRT_HOLD_BUFFER_PERCENT)
   }
   edb_route -start_incremental
   detailed_placement

@@ -21,7 +21,7 @@ export EDB_LANDING_ROWS = 18
 export EDB_LANE_BAND = 2.16
 export EDB_TRUNK_PINS = bus_* inj_pos_*
 export EDB_REPEATER_CELL = BUFx4f_ASAP7_75t_L
-# Height of the rows that the trunk may take above the band; 60 um gives it every row up to
+# Height of the rows that the trunk may take above the band; 75 um gives it every row up to
 # the landing register. Squeezed into the lowest 34 um (run top-17) it overflowed there as
 # well, and the first round of global routing left 2,947 tracks against top-14's 1,681.
-export EDB_TRUNK_HEIGHT = 60
+export EDB_TRUNK_HEIGHT = 75

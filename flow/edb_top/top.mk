@@ -138,10 +138,10 @@ top-grt-balance: $(TOP_BUILD)/grt_balance.done
 
 # Repair on the global routes, from the balanced clock or the routes as they stand
 TOP_GRT_SOURCE = $(if $(filter 1,$(TOP_GRT_CLOCK_BALANCE)),grt_balance,grt)
-TOP_grt_repair_INPUTS = $(TOP_BUILD)/stamps/$(TOP_GRT_SOURCE).in flow/edb_top/grt_repair.tcl flow/edb_top/closure.mk
+TOP_grt_repair_INPUTS = $(TOP_BUILD)/stamps/$(TOP_GRT_SOURCE).in flow/edb_top/grt_repair.tcl flow/edb_top/closure.mk flow/edb_top/hold_split.tcl
 $(TOP_BUILD)/stamps/grt_repair.in: | $(TOP_BUILD)/$(TOP_GRT_SOURCE).done
 $(TOP_BUILD)/grt_repair.done: $(TOP_BUILD)/stamps/grt_repair.in
-	$(TOP_FLOW) EDB_GRT_REPAIR=$(TOP_GRT_REPAIR) EDB_GRT_HOLD_REPAIR=$(TOP_GRT_HOLD_REPAIR) \
+	$(TOP_FLOW) EDB_GRT_REPAIR=$(TOP_GRT_REPAIR) EDB_GRT_HOLD_REPAIR=$(TOP_GRT_HOLD_REPAIR) EDB_GRT_HOLD_BUFFER_PERCENT=$(TOP_GRT_HOLD_BUFFER_PERCENT) \
 	  EDB_GRT_SOURCE=$(if $(filter 1,$(TOP_GRT_CLOCK_BALANCE)),5_1_grt_balanced,5_1_grt_routes) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/edb_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt
 	touch $@
@@ -165,7 +165,7 @@ top-route: $(TOP_BUILD)/route.done
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/eco
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco EDB_ECO_SETUP_MARGIN=10 EDB_ECO_HOLD_MARGIN=10 \
   EDB_ECO_THREADS=$(TOP_ROUTE_THREADS)
-TOP_eco_INPUTS = $(TOP_BUILD)/stamps/route.in flow/edb_top/eco.tcl flow/edb_top/layers.tcl
+TOP_eco_INPUTS = $(TOP_BUILD)/stamps/route.in flow/edb_top/eco.tcl flow/edb_top/layers.tcl flow/edb_top/hold_split.tcl
 $(TOP_BUILD)/stamps/eco.in: | $(TOP_BUILD)/route.done
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/stamps/eco.in
 	rm -rf $(TOP_ECO_RESULTS)
