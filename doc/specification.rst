@@ -213,7 +213,9 @@ toward lane 7, one lane pitch (111 um) a stage. The bits
 take the rows between the band and the landing register in the lanes' pin order, so each lane's
 repeaters form a diagonal across the strip. The trunk is planned on M4 and M6, with M2 and M3
 left to the cells' own wiring (see Sizes and margins). The global router does not keep to that
-plan yet: in run top-13 it put 340 mm of the trunk on M2, 296 mm on M4 and 70 mm on M6. The
+plan: in run top-20 it put 437 mm of the trunk on M2, 275 mm on M4 and 110 mm on M6. Its
+``set_routing_layers`` sets one range for signal nets and one for clock nets, and none for
+chosen nets. The
 arbiter (calendar, buckets, credits and occupancy counters) sits at the
 centre of the strip. The per-lane read enable registers sit above their lanes, so that every
 lane is the same number of register stages from the arbiter. The ring and scan pins are at

@@ -350,3 +350,14 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - not routed
      - 6,300 repeaters
      - :doc:`top_strip`
+   * - top-20
+     - edb_top
+     - b2d46d3 with the hold repair on the global routes without the split (committed with this record)
+     - routed, whole sign-off (SIGNOFF FAIL, 20 passed)
+     - -22.1 (tree), -96.1 (global routes), -6.1 (after repair), -54.8 (sign-off, SS)
+     - -7,939 (global routes), -14.3 (after repair)
+     - -38.6 (tree), -52.1 (after repair), -58.0 (sign-off, FF func), -75.6 (sign-off, shift)
+     - 0
+     - 0 after detailed routing; deck passes
+     - die 888.300 x 169.290 um
+     - :doc:`top_route20`

@@ -7,10 +7,10 @@ TOP_GRT_REPAIR = 1
 
 # Hold repair on the global routes. In top-9 it took hold TNS from -6,700 to -380 ps in 500
 # iterations of about one buffer each, to -299 ps in 100 more, and then went on adding a buffer
-# an iteration for no gain, with the MAC credit registers' -86.9 ps left as it was, because their
-# driver also feeds paths with little setup slack. Each endpoint that misses hold is now split
-# off with a delay cell of its own first (flow/edb_top/hold_split.tcl), and the repair stops at
-# a cap on the buffers that it adds, 2% of the cells.
+# an iteration for no gain, with the MAC credit registers' -86.9 ps left as it was. The repair
+# now stops at a cap on the buffers that it adds, 2% of the cells. On top-20's routes a split of
+# every endpoint that missed hold (188, a delay cell each) ahead of the repair left the credit
+# registers at -41.4 ps, whose setup is missed as well, and is kept for the ECO's leftovers.
 TOP_GRT_HOLD_REPAIR = 1
 TOP_GRT_HOLD_BUFFER_PERCENT = 2
 

@@ -41,12 +41,9 @@ if {!$::env(EDB_GRT_REPAIR)} {
   }
   repair_timing_helper -setup
 
-  # Split the endpoints that miss hold, then repair hold with a cap on the buffers.
+  # Repair hold with a cap on the buffers that it adds.
   # Uncapped, hold repair on top-9's routes went on adding a buffer an iteration for no gain.
   if {$::env(EDB_GRT_HOLD_REPAIR)} {
-    source $::env(EDB_TOP_DIR)/hold_split.tcl
-    edb_hold_split grt
-    estimate_parasitics -global_routing
     repair_timing_helper -hold -max_buffer_percent $::env(EDB_GRT_HOLD_BUFFER_PERCENT)
   }
   edb_route -start_incremental

@@ -138,7 +138,7 @@ top-grt-balance: $(TOP_BUILD)/grt_balance.done
 
 # Repair on the global routes, from the balanced clock or the routes as they stand
 TOP_GRT_SOURCE = $(if $(filter 1,$(TOP_GRT_CLOCK_BALANCE)),grt_balance,grt)
-TOP_grt_repair_INPUTS = $(TOP_BUILD)/stamps/$(TOP_GRT_SOURCE).in flow/edb_top/grt_repair.tcl flow/edb_top/closure.mk flow/edb_top/hold_split.tcl
+TOP_grt_repair_INPUTS = $(TOP_BUILD)/stamps/$(TOP_GRT_SOURCE).in flow/edb_top/grt_repair.tcl flow/edb_top/closure.mk
 $(TOP_BUILD)/stamps/grt_repair.in: | $(TOP_BUILD)/$(TOP_GRT_SOURCE).done
 $(TOP_BUILD)/grt_repair.done: $(TOP_BUILD)/stamps/grt_repair.in
 	$(TOP_FLOW) EDB_GRT_REPAIR=$(TOP_GRT_REPAIR) EDB_GRT_HOLD_REPAIR=$(TOP_GRT_HOLD_REPAIR) EDB_GRT_HOLD_BUFFER_PERCENT=$(TOP_GRT_HOLD_BUFFER_PERCENT) \

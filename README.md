@@ -8,7 +8,7 @@ bucket per port, so that every lane of a port leaves in the same cycle. The desi
 ASAP7 at 1.125 GHz (889 ps) as a top level, `edb_top`, that holds eight placements of one
 hardened lane partition, `edb_lane`, each with three `fakeregfile_128x64` RAMs.
 
-![Routed top, run top-11](runs/top_routed.png)
+![Routed top, run top-20](runs/top20_routed.png)
 
 The picture shows the routed top of run top-11 (888.3 x 154.4 um), whose detailed routing was
 capped at two passes and left 22,597 violations: the eight lanes in one row, the decision logic
@@ -29,17 +29,14 @@ its whole sign-off (SIGNOFF PASS, 29 checks, the bench's read latency figures re
 (`runs/top_route11.rst`), whose detailed routing was capped at two passes and left 22,597
 violations, and whose whole sign-off ended SIGNOFF OPEN with every miss in `signoff/pending`.
 
-Since then the north strip is laid out by script before the first placement
-(`flow/edb_top/strip.tcl`, `runs/top_strip.rst`): the landing register in bit order under the
-cell bus pins, a 2.16 um band free of cells above every lane, and for each of the 1,050
-broadcast bits a root repeater under its landing flop and a repeater over each lane's pin,
-chained along the bit's own row. Within 10 um of the lanes the densest bin fell from 85 to 91%
-(top-11) to 45.8% (top-14), and TNS on the global routes from -112,409 ps to -16,528 ps. But
-global routing still overflows by 1,165 tracks, all in the column at x = 420 to 460 um where
-the trunk and the top's logic both cross the centre, and setup after repair on the global
-routes is -70.4 ps. Detailed routing was therefore not started on the new placement. Four
-further attempts (density 0.25, the arbiter registers spread over 160 um, the trunk squeezed
-into 34 um, no fixed repeaters for lanes 3 and 4) each made the overflow worse. The table gives each target against what has been
+Run top-20 raises the north strip from 60 to 75 um, from the track count of the centre column
+(`runs/top_route20.rst`). It routes globally with no overflow, reaches -6.1 ps of setup after
+repair on the global routes, and detailed routing ends with no violation. Its whole sign-off
+ends SIGNOFF FAIL with 20 checks passed: routing, drc, ir (VDD 1.19%, VSS 1.23%), clocks (port
+skew 40.3 ps) and macros now pass; placement and lvs fail on fill cells and wells without taps
+under the band above the lanes; slack (setup -54.8 ps at SS, func hold -58.0 ps at FF, shift
+hold -75.6 ps) and electrical (15 slew misses) stay open, and `make top-eco` has not run. The
+figures in the table below that name top-11 are not yet replaced by top-20's. The table gives each target against what has been
 measured, with the run and commit that measured it; the runs are listed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit |
