@@ -15,6 +15,15 @@ source $::env(EDB_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# Margins at the lanes' inputs, in this flow only. The lane's timing views are written by
+# write_timing_model, whose check arcs leave out the 5% derates on the lane's own clock and data
+# paths: on top-22, the landing register into lane 7's bus_data[156] read -27.9 ps at SS against
+# the lane's view and -44.2 ps timed flat through the lane's netlist, and the scan input of lane 0
+# read 16.9 ps worse for hold flat. Clock uncertainty on the lanes' clock pins applies to the
+# checks at the lanes' inputs only, as those pins are their capture clock.
+set_clock_uncertainty -setup $::env(EDB_LANE_PIN_SETUP_UNCERTAINTY) [get_pins u_lane*/core_clk]
+set_clock_uncertainty -hold $::env(EDB_LANE_PIN_HOLD_UNCERTAINTY) [get_pins u_lane*/core_clk]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -34,7 +43,17 @@ if {[info exists ::env(EDB_HOLD_CELLS)]} {
 source $::env(EDB_TOP_DIR)/layers.tcl
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design -verbose
+
+# Bring the port registers within the skew limit at both corners first, so that the repairs
+# below time the data paths against the clock that stays (flow/edb_top/port_skew.tcl)
+source $::env(EDB_TOP_DIR)/clock_balance.tcl
+source $::env(EDB_TOP_DIR)/port_skew.tcl
+edb_port_skew_mend core_clk $::env(EDB_PORT_SKEW_THRESHOLD) $::env(EDB_PORT_SKEW_MOST) \
+  $::env(EDB_PORT_SKEW_GAIN) $::env(EDB_CLOCK_DELAY_BUFFER)
+
+# Slew with a margin: on top-22, sign-off at SS read 19 pins over the Liberty limit of 320 ps,
+# the worst at 353.5 ps, where this session's repair had found 9
+repair_design -slew_margin $::env(EDB_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -verbose
@@ -45,6 +64,30 @@ if {[edb_hold_split eco]} {
   repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
     -skip_pin_swap -verbose
 }
+
+# The last ps by master swaps on the failing paths (flow/edb_top/trim.tcl): setup first, keeping
+# hold through each changed cell at 2 ps or more, then hold, keeping setup at 5 ps or more
+source $::env(EDB_TOP_DIR)/trim.tcl
+edb_trim max $::env(EDB_ECO_TRIM_TARGET) 2 8
+edb_trim min $::env(EDB_ECO_TRIM_TARGET) 5 8
+
+# A resized cell that the strip's script fixed in place (the trunk's repeaters) is freed, so that
+# legalisation can move it or its neighbours; on top-22 two upsized trunk repeaters stood too close
+# to each other for the padding (DPL-0033)
+set freed 0
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus PLACED
+  incr freed
+}
+puts "ECO: $freed resized cells that were fixed are free to move"
+
+# Legalise with the padding of the other stages, which check_placement holds every cell to
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 

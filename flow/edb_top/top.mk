@@ -104,8 +104,8 @@ top-picture: $(TOP_BUILD)/place.done
 	EDB_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_placed.boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_placed.boxes $(TOP_BUILD)/top_placed.png 1800 320
-top-picture-routed: $(TOP_BUILD)/route.done
-	EDB_PICTURE_ODB=$(TOP_RESULTS)/6_final.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_routed.boxes \
+top-picture-routed: $(TOP_BUILD)/eco.done
+	EDB_PICTURE_ODB=$(TOP_ECO_RESULTS)/6_final.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_routed.boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_routed.boxes $(TOP_BUILD)/top_routed.png 1800 320
 
@@ -163,9 +163,17 @@ top-route: $(TOP_BUILD)/route.done
 
 # Top timing ECO on the routed database, written as its own flow variant, as the lane's
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/eco
+# Clock uncertainty at the lanes' clock pins, the common constraints' 25 ps (setup) and 8 ps (hold)
+# and 20 ps more for what the lane's timing views leave out (flow/edb_top/eco.tcl).
+# Port register skew: a leaf clock driver whose port registers lie over 30 ps from the mean at
+# either corner gets up to three delay buffers, each kept only if it gains 2 ps or more.
+# Master swaps then bring failing endpoints to 3 ps (flow/edb_top/trim.tcl).
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco EDB_ECO_SETUP_MARGIN=10 EDB_ECO_HOLD_MARGIN=10 EDB_ECO_NEIGHBOUR_REACH=0.3 \
-  EDB_ECO_THREADS=$(TOP_ROUTE_THREADS)
-TOP_eco_INPUTS = $(TOP_BUILD)/stamps/route.in flow/edb_top/eco.tcl flow/edb_top/layers.tcl flow/edb_top/hold_split.tcl
+  EDB_ECO_THREADS=$(TOP_ROUTE_THREADS) EDB_ECO_SLEW_MARGIN=12 \
+  EDB_PORT_SKEW_THRESHOLD=30 EDB_PORT_SKEW_MOST=3 EDB_PORT_SKEW_GAIN=2 \
+  EDB_LANE_PIN_SETUP_UNCERTAINTY=45 EDB_LANE_PIN_HOLD_UNCERTAINTY=28 EDB_ECO_TRIM_TARGET=3
+TOP_eco_INPUTS = $(TOP_BUILD)/stamps/route.in flow/edb_top/eco.tcl flow/edb_top/layers.tcl flow/edb_top/hold_split.tcl \
+  flow/edb_top/port_skew.tcl flow/edb_top/clock_balance.tcl flow/edb_top/trim.tcl flow/edb_top/top.mk
 $(TOP_BUILD)/stamps/eco.in: | $(TOP_BUILD)/route.done
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/stamps/eco.in
 	rm -rf $(TOP_ECO_RESULTS)
