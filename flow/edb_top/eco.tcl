@@ -36,10 +36,9 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup and hold, keeping every existing buffer
 # A driver may be cloned to split its load; setup comes first so that hold buffers go only
-# where setup leaves room. The hold buffers are freed as after the tree.
-if {[info exists ::env(EDB_HOLD_CELLS)]} {
-  unset_dont_use $::env(EDB_HOLD_CELLS)
-}
+# where setup leaves room. The hold buffers are freed for the hold repair alone, as after the
+# tree: freed before the slew repair, they became its buffers on long wires (eleven HB1xp67 on
+# the first run with the slew margin, one at 526 ps of slew and -291 ps of setup once routed).
 source $::env(EDB_TOP_DIR)/layers.tcl
 remove_fillers
 global_route -start_incremental -allow_congestion
@@ -55,6 +54,9 @@ edb_port_skew_mend core_clk $::env(EDB_PORT_SKEW_THRESHOLD) $::env(EDB_PORT_SKEW
 # the worst at 353.5 ps, where this session's repair had found 9
 repair_design -slew_margin $::env(EDB_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
+if {[info exists ::env(EDB_HOLD_CELLS)]} {
+  unset_dont_use $::env(EDB_HOLD_CELLS)
+}
 repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -verbose
 
@@ -63,6 +65,9 @@ source $::env(EDB_TOP_DIR)/hold_split.tcl
 if {[edb_hold_split eco]} {
   repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
     -skip_pin_swap -verbose
+}
+if {[info exists ::env(EDB_HOLD_CELLS)]} {
+  set_dont_use $::env(EDB_HOLD_CELLS)
 }
 
 # The last ps by master swaps on the failing paths (flow/edb_top/trim.tcl): setup first, keeping
