@@ -337,7 +337,11 @@ Known limits
   and into lane 7's ``bus_data`` pins (-27.9 ps), hold -14.1 ps at FF on ``mac_credit`` into
   the credit registers, shift hold -20.8 ps at FF, 19 slew misses up to 353.5 ps, and the port
   register skew, 48.9 ps at FF against 44.45 ps (35.2 ps at SS). Specification, section
-  Budgets, gives every port's figure as of run top-11.
+  Budgets, gives every port's figure as of run top-11. The timing ECO on the routed top
+  (``make top-eco``, run top-22-eco in runs/top_eco22.rst) routed with no violation but read
+  worse at sign-off (setup -183.2 ps, 80 slew misses), because the nets it cleared in the
+  centre logic came back longer; the views, pin orders and figures here are of top-22 without
+  it.
 * A single-lane port accepts a second full cell only ``16 - STAGE_DEPTH`` cycles after the
   first, 4 cycles at the built depth of 12. ``cell_ready`` enforces the spacing, so a source
   that follows ``cell_ready`` loses no cell.

@@ -394,3 +394,14 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 0 after detailed routing; deck passes
      - 41,127 placed cells, 5,520.8 um2
      - :doc:`top_route22`
+   * - top-22-eco
+     - edb_top
+     - 20d9dc6
+     - ``make top-eco`` on top-22, routed, whole sign-off (SIGNOFF OPEN, 26 passed); not the final database
+     - -47.9 (session, before the edits, with 20 ps more at the lanes' inputs), -1.0 (session, after), -183.2 (sign-off, SS)
+     - -13,560 (flow's final report)
+     - -14.4 (session, before), +4.6 (session, after the trim), -30.9 (sign-off, FF func), -41.9 (sign-off, FF shift)
+     - 0
+     - 0 after detailed routing; deck passes
+     - 16 port skew delay buffers, 54 slew buffers, 496 hold buffers
+     - :doc:`top_eco22`

@@ -104,8 +104,8 @@ top-picture: $(TOP_BUILD)/place.done
 	EDB_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_placed.boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_placed.boxes $(TOP_BUILD)/top_placed.png 1800 320
-top-picture-routed: $(TOP_BUILD)/eco.done
-	EDB_PICTURE_ODB=$(TOP_ECO_RESULTS)/6_final.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_routed.boxes \
+top-picture-routed: $(TOP_BUILD)/route.done
+	EDB_PICTURE_ODB=$(TOP_RESULTS)/6_final.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_routed.boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_routed.boxes $(TOP_BUILD)/top_routed.png 1800 320
 

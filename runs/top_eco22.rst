@@ -1,0 +1,153 @@
+Top-22 ECO: port register skew, the lanes' input margin and the last ps
+=======================================================================
+
+Top-22 routed with no violation, and its whole sign-off ended SIGNOFF FAIL with slack,
+clocks and electrical open (:doc:`top_route22`). This record is of ``make top-eco`` on top-22's
+routed database: what each trial showed, the causes read from it, and the fixes in the ECO.
+Its result is run top-22-eco, which is not signed off and is not the final database.
+
+Causes
+------
+
+**Port register skew at FF.** A probe outside the flow read every port register's clock
+latency on top-22's routed database with its extraction, one corner at a time, midway between
+early and late as the constraints' mean counts it (``::clock_arrival`` in ``/opt/signoff/sdc.tcl``,
+which the SDC sources). On the 1,108 port registers of ``core_clk`` it gave the sign-off's own
+figures: at SS -35.2 to +28.9 ps from the mean of 784.6 ps, at FF -48.9 to +19.6 ps from the
+mean of 504.7 ps. The early ones at FF hang under the ungated registers' root, whose chain of
+21 delay buffers shrinks more from SS to FF than the landing register's trunk, which is long
+wire; and the leaves under that root spread by 51 ps between each other at SS. The tree is
+balanced at SS only (``flow/edb_top/clock_balance.tcl``), so nothing saw it.
+
+Fix: the ECO's first step (``flow/edb_top/port_skew.tcl``) takes each leaf clock driver above
+a port register, and where its port registers' worst deviation from the mean, over both
+corners, is above 30 ps, adds up to three delay buffers (BUFx4_ASAP7_75t_L) ahead of the
+driver, each only if it lowers that worst deviation by 2 ps or more. The numbers are chosen from
+the extracted latencies before any edit and from one buffer's step, measured on the first
+buffer placed (33.2 ps at SS, 18.3 ps at FF): once a clock net is edited the session has no
+extraction for it, so latencies after an edit are not compared with those before. On top-22 it
+added 16 buffers, one on each of 13 leaves under the ungated root and on the lane-side clock
+buffers of lanes 1, 3 and 4's credit registers, for a predicted worst deviation of 33.0 ps.
+
+**The lanes' inputs against their timing views.** The lane's Liberty views come from
+write_timing_model, whose check arcs leave out the 5% derates on the lane's own clock and data
+paths. On top-22 the landing register into lane 7's ``bus_data[156]`` read -27.9 ps at SS
+against the view and -44.2 ps timed flat through the lane's netlist; the lane's part of that
+path is 35 ps of data against 201 ps of clock, whose 5% alone is 10 ps, and the input slews
+differ. Hold from the top's scan chain into lane 0 read 16.9 ps worse flat. Fix: in the flow
+only, the ECO sets 20 ps more clock uncertainty on the lanes' clock pins (45 ps for setup and
+28 ps for hold, against the common constraints' 25 and 8 ps). Those pins are the capture clock
+of the checks at the lanes' inputs only, so no other path changes; sign-off and the hand-off
+SDC are unchanged. On top-22 that read lane 7's path at -47.9 ps, 3.7 ps below the flat figure.
+
+**The last few ps.** The ECO's repair stops a few ps short where its moves are coarse: the
+credit registers' window between the MAC credit's setup at SS and its hold at FF is about 30 ps
+wide at SS, and the smallest hold cell adds 23 ps there. Fix: after the repair, each endpoint
+still under 3 ps is taken in turn, and each cell on its worst data path with at most 4 loads is
+tried with the masters of its function and pins that the flow allows: the other threshold
+voltage at the same drive and the next two drives, slower for hold (and a delay cell for a
+buffer), faster for setup. A swap keeps every pin and net, so the extraction stays valid for
+each trial. The least swap that brings the endpoint to 3 ps is kept, else the one that gains
+most, if the other check through the cell stays at 2 ps (after a setup swap) or 5 ps (after a
+hold swap) or more and no slew or capacitance limit breaks that held
+(``flow/edb_top/trim.tcl``).
+
+**Slew.** Sign-off at SS read 19 pins over the 320 ps limit where the flow's repair had seen
+none. The ECO's slew repair now works with a 12% margin.
+
+Trials
+------
+
+==============  =============================================================================
+Trial           What happened
+==============  =============================================================================
+1 (top-22's     Repair to -3.8 ps setup and -2.6 ps hold on the flow's extraction; detailed
+session)        routing stopped on DRT-1231 at a scan enable pin whose neighbours' wires
+                blocked every access point. The ECO now clears the nets of every cell within
+                0.3 um of a changed cell too.
+2 (top-22's     7,678 more nets cleared; 21,845 violations after the first routing pass; the
+session)        session ended in the second pass.
+3               The same setting again, stopped by hand in its second pass (5,735 violations
+                at 90% of it, as in trial 2) to take the causes above into the ECO.
+4               With the port skew step and the slew margin but not yet the lanes' margin:
+                stopped by hand before detailed routing.
+5               With all four fixes: legalisation failed (DPL-0033), two upsized trunk
+                repeaters that the strip script had fixed in place too close for the padding.
+                A resized fixed cell is now freed before legalisation, and the padding of the
+                other stages is set.
+6               Routed with no violation (27,911 after the first pass, then 1,801, 911, 132,
+                60, 2, 2, 2 and 0), but the slew repair had taken the hold cells, which the
+                ECO freed before it, as long-wire buffers: eleven HB1xp67, one of them at
+                526 ps of slew, and the flow's final report read setup -291 ps. Discarded;
+                the hold cells are now freed for the hold repair alone.
+7               All fixes (commit 20d9dc6): the run below.
+==============  =============================================================================
+
+Run top-22-eco
+--------------
+
+On the flow's extraction, with both corners loaded and the lanes' margin set, the ECO session
+read setup -47.87 ps and hold -14.41 ps before any edit. Its steps:
+
+========================================  ===================================================
+Step                                      Result in the session
+========================================  ===================================================
+Port skew                                 16 delay buffers, predicted worst deviation 33.0 ps
+Slew repair, 12% margin                   55 nets over, 54 buffers inserted
+Setup repair, 10 ps margin                89 endpoints, 92 cells resized; -1.66 ps left on 2
+Hold repair, 10 ps margin                 863 endpoints, 496 hold buffers; -2.65 ps left
+Hold split and repair                     2 endpoints split; 5 left within the margin
+Trim, setup                               2 endpoints under 3 ps: -4.6 to -0.2 ps (lane 7's
+                                          credit register), -1.7 to -1.0 ps
+Trim, hold                                1 endpoint under 3 ps: -2.6 to +4.6 ps (lane 6's
+                                          credit register, a BUFx2 made an HB2xp67)
+Legalisation                              32 resized fixed cells freed; passes
+Nets cleared                              2,858 cells new, resized or moved; 14,749 nets, of
+                                          them 9,533 of neighbouring cells
+Detailed routing, 14 threads              26,865, 1,804, ..., 19, 2, 2, 0 violations
+========================================  ===================================================
+
+The session's own figures are estimates: nets that an edit touches carry no extraction there,
+and the repairs time them on wire-load models (EST-0027). The routed result was extracted by
+the flow's final report and by a whole sign-off run (``signoff run signoff/edb_top.toml
+-j 14``, 29 minutes; excerpt in ``runs/excerpts/top22eco_signoff.txt``): SIGNOFF OPEN, 26
+passed, open on slack, clocks, electrical and record.
+
+===========  ==============================================================================
+Check        top-22-eco (against top-22)
+===========  ==============================================================================
+slack        func setup -183.2 ps at SS on 357 endpoints (top-22: -40.2 ps on 42); func hold
+             -30.9 ps at FF on 21 endpoints (-14.1 ps on 17); shift hold -41.9 ps at FF on
+             136 endpoints (-20.8 ps on 314); ``cell_ready[6]`` output setup -16.2 ps
+clocks       port register skew 50.9 ps at SS, 54.9 ps at TT, 58.7 ps at FF, all from 9
+             landing registers on one leaf clock net whose clock pins read 160.6 ps of slew
+             at TT (top-22: 35.2 ps at SS and 48.9 ps at FF, from the ungated registers'
+             leaves, which no longer lead)
+electrical   80 slew misses at SS, worst 617.7 ps, and one capacitance miss (46.9 fF against
+             46.08 fF) at ``u_arbiter.g_port[1].u_bucket.level[7]`` (top-22: 19, 353.5 ps)
+placement,   pass, as on top-22
+lvs, drc,
+routing, ir
+===========  ==============================================================================
+
+Diagnosis. The worst path starts at ``u_arbiter.g_port[1].u_bucket.level[7]``, whose output net
+``_00059_`` reads 46.8 fF and 598 ps of slew, where top-22 timed the same path within its 42
+misses. Its six pins stand where they stood on top-22 (one hold buffer moved by 0.8 um), within
+a box 44.3 x 2.7 um, so the extra load is wire: the net was routed again far longer than its
+pins need. The 80 slew misses lie in the centre logic under the cell bus pins, x = 378 to
+486 um, which the congestion map reads as the densest part of the top; the landing leaf clock
+net that fails the clock slew lies there too. The ECO clears 14,749 nets there, 9,533 of them
+only because they touch a neighbour of a changed cell, and the incremental global routing
+that runs with congestion allowed sends some of them round the occupied tracks. The repair
+inside the session cannot see that, since it times new nets on wire-load models.
+
+What it gained. With the port skew step the ungated registers' leaves no longer lead at any
+corner; the 9 registers that fail are those of the damaged clock net. Hold in shift mode
+fails on fewer endpoints (136 against 314).
+
+Decision. The routed database without the ECO (top-22) stays the one that sign-off, ``make
+signoff``, the hand-off, the pin orders and the project's checks read; the ECO's stage stays in
+the flow as ``make top-eco``. What is open for it: clearing only the nets of changed cells with
+a way round DRT-1231 other than clearing the neighbours, or keeping the incremental global
+routing's detours in check in the centre logic; and timing the ECO's new nets on estimated
+parasitics rather than wire-load models.

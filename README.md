@@ -31,9 +31,13 @@ as the shift mode times it. Detailed routing ends with no violation. Its whole s
 SIGNOFF FAIL with 24 checks passed: placement, lvs, routing, drc and ir (1.27%) pass; clocks
 fails on port register skew at FF (48.9 ps against 44.45 ps; it passes at SS and TT); slack
 (setup -40.2 ps at SS, func hold -14.1 ps at FF, shift hold -20.8 ps at FF) and electrical
-(19 slew misses, worst 353.5 ps) stay open, each in `signoff/pending`. A first `make top-eco`
-on it repaired to -3.8 ps setup and -2.6 ps hold on the flow's own extraction, but its detailed
-routing stopped on a pin without an access point, so it is not signed off. The table gives each
+(19 slew misses, worst 353.5 ps) stay open, each in `signoff/pending`. `make top-eco` now
+routes to no violation, with a step that mends port register skew at both corners, 20 ps more
+at the lanes' inputs for what their timing views leave out, and master swaps on the last
+failing paths (`runs/top_eco22.rst`). Its session read -1.0 ps setup and +4.6 ps hold, but the
+14,749 nets that it cleared in the congested centre logic came back longer, and its whole
+sign-off (run top-22-eco) read setup -183.2 ps and 80 slew misses, so top-22 without the ECO
+stays the final database. The table gives each
 target against what has been measured, with the run and commit that measured it; the runs are
 listed in `runs/index.rst`.
 
@@ -66,7 +70,7 @@ listed in `runs/index.rst`.
 | Lane clock pins at the top | lane insertion ahead of the top's registers | after the tree 380.2 to 399.3 ps against 390.7 ps; on the M2-M8 global routes 431.2 to 548.1 ps against 484.3 ps | top-8, 8e7cf64 |
 | Clock skew at port registers over both levels | 44.45 ps from the mean | top-22 with lane-9: 39.4 ps, passes; top-11 with lane-7: 47.0 ps. The top alone reads 48.9 ps at FF in sign-off (35.2 ps at SS) | top-22 (`make target-clock`), bc79386 |
 | Combined static IR drop | 3% per rail | top-22 with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22 whole run (`make target-ir`), bc79386 |
-| Whole sign-off of the top | SIGNOFF PASS | top-22: SIGNOFF FAIL, 24 passed; clocks fails (port skew 48.9 ps at FF); slack, electrical and record open in `signoff/pending`; placement, lvs, routing, drc, ir, macros, levels, goals, gatesim and bench pass. Top-20: SIGNOFF FAIL, 20 passed | top-22, bc79386; top-20, f9bb96c |
+| Whole sign-off of the top | SIGNOFF PASS | top-22: SIGNOFF FAIL, 24 passed; clocks fails (port skew 48.9 ps at FF); slack, electrical and record open in `signoff/pending`; placement, lvs, routing, drc, ir, macros, levels, goals, gatesim and bench pass. Top-20: SIGNOFF FAIL, 20 passed; top-22-eco (`make top-eco` on top-22): SIGNOFF OPEN, 26 passed, setup -183.2 ps, 80 slew misses, port skew 58.7 ps at FF on one damaged leaf clock net; not the final database | top-22, bc79386; top-20, f9bb96c; top-22-eco, 20d9dc6 |
 | Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, 7764cf9 |
 | Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane for all 13,169 reads of the workload run: `bench_read_latency_cycles` 6, `bench_read_latency_spread_cycles` 0, `bench_unaligned_reads` 0; the first read 6 cycles on every lane in all 12 bench runs | bench goals (`make bench-top`); `make target-latency`, beae372 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 7764cf9 |
@@ -75,22 +79,21 @@ listed in `runs/index.rst`.
 | Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5; run again at bc79386, passes |
 | Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 chains on top-22's routed netlist, the lane's netlist in each lane | `make scan-sim`, top-22 and lane-9, bc79386 |
 
-Open items, in the order the next pass takes them. The top's ECO must route: on top-22 its
-repair reached -3.8 ps setup and -2.6 ps hold on the flow's own extraction, and detailed routing
-stopped on DRT-1231 at a scan enable pin whose neighbours' wires block every access point. The
-ECO now clears the wires of the cells next to each changed cell too; a second trial passed that
-point, left 21,845 violations after its first routing pass, and was not seen to end. Once the ECO's
-database is final, the top's sign-off configuration, `make signoff` and `make handoff` must
-read it. The credit registers are clocked 44 to 71 ps after the reference register, because
-the balance brings them to the latest group's arrival rather than to the mean that the MAC
-budget counts from; with the MAC credit's narrow window, hold repair cannot take the whole
-lateness. The port register skew at FF (48.9 ps) comes from a tree that is balanced at SS only.
-The repair on the global routes uses no slew margin, and 19 pins miss the slew limit after
-extraction by up to 34 ps. The global router put top-20's trunk mostly on M2 (437 mm against 275 mm on M4 and
-110 mm on M6; not counted on top-22); this OpenROAD's global router has no layer range for
-chosen nets.
-`make handoff` ran once on top-22 and lane-9 after their sign-off runs (2 minutes 25 seconds), but
-`make signoff` has not run end to end from a fresh checkout, and release 1.0 is not made. The Specification's Budgets section gives the port figures of top-11.
+Open items, in the order the next pass takes them. The top's ECO must keep its re-routed nets
+short: top-22-eco cleared the nets of every cell within 0.3 um of a changed cell (9,533 of its
+14,749 nets), the cure for DRT-1231 on the first trial, and the incremental global routing,
+with congestion allowed, sent some of them round the centre logic's occupied tracks; its repair
+also times new nets on wire-load models. A way round DRT-1231 that clears fewer nets, and
+estimated parasitics for the new nets, are the next attempts. The port skew step worked on
+the leaves it targets and can move into the flow's clock balance on the global routes, where
+both corners are loaded. The MAC credit's window between setup at SS and hold at FF is about
+30 ps at SS, less than the smallest hold cell's step there. The global router put top-20's
+trunk mostly on M2 (437 mm against 275 mm on M4 and 110 mm on M6); this OpenROAD's global
+router has no layer range for chosen nets. `make handoff` ran once on top-22 and lane-9 after
+their sign-off runs (2 minutes 25 seconds), but `make signoff` has not run end to end from a
+fresh checkout, and release 1.0 is not made. The Specification's Budgets section gives the
+port figures of top-11; `make port-slack` now writes each port's and lane pin's worst slack
+from a whole sign-off run, for that section.
 
 ## Layout of the repository
 
@@ -143,3 +146,4 @@ while place-and-route jobs ran beside it.
 | `make signoff` | both levels from the sources to GDS, both whole sign-off runs and every check below |
 | `make scan-sim`, `make fourstate`, `make flat-timing`, `make targets` | the project's own checks: scan shift through every chain, four-state reset simulation, flat timing across both levels, and the targets that sign-off does not measure; each has a `-bad` target that shows it failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make port-slack` | each top port's and lane pin's worst setup and hold slack from the top's last whole sign-off run, per mode and corner, in `build/ports/` (`scripts/port_slack.tcl`; `make port-slack-bad` shows it stop on a missing run) |
