@@ -251,7 +251,9 @@ lane (run lane-7) and 55.2 ps in the top (run top-11), and within 47.0 ps over b
 The figures below are the worst slack, in ps, of the paths that start or end at each port,
 from the sign-off's timing reports. Setup is given at SS. Hold is given at the worse of SS and
 FF, with the corner named where it is FF. The lane's figures are from run lane-7, which signed
-off. The top's are from run top-11 and are to be replaced by those of the final run.
+off. The top's port figures (Top ports) are from run top-22, which is not signed off; the
+figures at the lane pins (Lane ports) are still those of run top-11, and ``make port-slack``
+writes top-22's in ``build/ports/`` (excerpt in ``runs/excerpts/top22_port_slack.txt``).
 
 Lane ports
 ~~~~~~~~~~
@@ -361,7 +363,9 @@ eight placements, and run top-11 does not yet show it.
 Top ports
 ~~~~~~~~~
 
-The figures are from the whole sign-off of run top-11.
+The figures are from the whole sign-off of run top-22 (commit bc79386), read by ``make
+port-slack`` (``scripts/port_slack.tcl``), which folds a bus's bits into one row, so chain 35's
+scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run top-22 is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -375,70 +379,70 @@ The figures are from the whole sign-off of run top-11.
    * - ``cell_valid``, ``cell_data``, ``cell_port``, ``cell_start``, ``cell_end``,
        ``cell_bytes``
      - input delay 400 ps
-     - -12.9
-     - +157.0
-     - -17.7
-     - -41.9
+     - -15.6
+     - +153.0
+     - +17.7
+     - -1.3
    * - ``cell_ready``
      - output delay 400 ps
-     - +107.5
-     - +323.8
-     - +120.5
-     - +16.7
+     - +48.3
+     - +281.1
+     - +132.0
+     - +26.8
    * - ``mac_word``
      - output delay 580 ps
-     - +73.2
-     - +123.6
-     - +104.7
-     - +56.3
+     - +104.1
+     - +154.3
+     - +74.0
+     - +30.5
    * - ``mac_credit``
      - input delay 580 ps
-     - +12.9
-     - +127.8
-     - -60.5
-     - -70.1
+     - -10.4
+     - +107.4
+     - +0.5
+     - -14.1
    * - ``ring_in_valid``, ``ring_in_data``
      - input delay 2.0 ns
-     - +350.4
-     - +915.1
-     - +54.3
-     - +17.6
+     - +601.2
+     - +1,119.7
+     - +66.9
+     - +68.2
    * - ``ring_out_valid``, ``ring_out_data``
      - output delay 2.0 ns
-     - +1,552.0
-     - +1,713.8
-     - +74.2
-     - +27.7
+     - +1,483.4
+     - +1,675.3
+     - +263.1
+     - +152.0
    * - ``core_rst_n``
      - input delay 400 ps
-     - +168.4
-     - +269.3
-     - +23.8
-     - +28.5
+     - +71.3
+     - +218.2
+     - +119.7
+     - +72.6
    * - ``ring_rst_n``
      - input delay 2.0 ns
-     - +1,596.0
-     - +1,698.8
-     - +117.8
-     - +96.5
-   * - ``scan_in[34:0]``
-     - input delay 400 ps, setup not timed
+     - +1,643.0
+     - +1,746.4
+     - +74.1
+     - +56.6
+   * - ``scan_in[35:0]``
+     - input delay 400 ps (chain 35: 2.0 ns), setup not timed
      - none
      - none
-     - +29.9
-     - -42.1
-   * - ``scan_out[34:0]``
-     - output delay 400 ps, setup not timed
+     - +45.0
+     - -0.9
+   * - ``scan_out[35:0]``
+     - output delay 400 ps (chain 35: 2.0 ns), setup not timed
      - none
      - none
-     - +147.5
-     - +108.7
+     - +147.8
+     - +68.3
    * - ``scan_in[35]``, ``scan_out[35]``
      - 2.0 ns in and out (ring domain), setup not timed
-     - none
-     - none
-     - +32.5
-     - +54.0
+     - in the rows above
+     - in the rows above
+     - in the rows above
+     - in the rows above
    * - ``test_mode``, ``scan_en``
      - none, held by case analysis in both modes
      - not timed
@@ -447,10 +451,10 @@ The figures are from the whole sign-off of run top-11.
      - not timed
    * - every port in shift mode
      - 5.0 ns in and out
-     - +3,340.3
-     - +3,732.1
-     - -61.8
-     - -75.0
+     - +3,578.4
+     - +4,028.6
+     - -5.1
+     - -20.8
 
 The cell bus has 889 - 400 - 25 = 464 ps from its pins to the landing register, and the same
 from the ``cell_ready`` registers to their pins. The MAC ports have 889 - 580 - 25 = 284 ps.

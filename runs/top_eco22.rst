@@ -151,3 +151,11 @@ the flow as ``make top-eco``. What is open for it: clearing only the nets of cha
 a way round DRT-1231 other than clearing the neighbours, or keeping the incremental global
 routing's detours in check in the centre logic; and timing the ECO's new nets on estimated
 parasitics rather than wire-load models.
+
+The ECO's sign-off run had overwritten ``build/signoff/edb_top``, so top-22's whole sign-off
+was run again on top-22's database (commit a143660, 31 minutes beside a CI dry run). Every
+figure is the same as in :doc:`top_route22`; the verdict now reads SIGNOFF OPEN, 26 passed,
+open on slack, clocks, electrical and record, because each miss now stands in
+``signoff/pending``. ``make port-slack`` then read every top port's and lane pin's worst slack
+from it (``runs/excerpts/top22_port_slack.txt``), and the Specification's top port table
+(Budgets, Top ports) takes those figures.

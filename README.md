@@ -28,7 +28,8 @@ whole sign-off (SIGNOFF PASS, 29 checks) with the same figures as lane-8 (setup 
 Run top-22 (`runs/top_route22.rst`) cuts the rows under the band above the lanes, clocks the
 lane-side registers through repeaters, and lets the flow repair hold between the two clocks,
 as the shift mode times it. Detailed routing ends with no violation. Its whole sign-off ends
-SIGNOFF FAIL with 24 checks passed: placement, lvs, routing, drc and ir (1.27%) pass; clocks
+SIGNOFF FAIL with 24 checks passed (run again at a143660 with the same figures: SIGNOFF OPEN,
+26 passed, each miss now standing in `signoff/pending`): placement, lvs, routing, drc and ir (1.27%) pass; clocks
 fails on port register skew at FF (48.9 ps against 44.45 ps; it passes at SS and TT); slack
 (setup -40.2 ps at SS, func hold -14.1 ps at FF, shift hold -20.8 ps at FF) and electrical
 (19 slew misses, worst 353.5 ps) stay open, each in `signoff/pending`. `make top-eco` now
@@ -91,9 +92,8 @@ both corners are loaded. The MAC credit's window between setup at SS and hold at
 trunk mostly on M2 (437 mm against 275 mm on M4 and 110 mm on M6); this OpenROAD's global
 router has no layer range for chosen nets. `make handoff` ran once on top-22 and lane-9 after
 their sign-off runs (2 minutes 25 seconds), but `make signoff` has not run end to end from a
-fresh checkout, and release 1.0 is not made. The Specification's Budgets section gives the
-port figures of top-11; `make port-slack` now writes each port's and lane pin's worst slack
-from a whole sign-off run, for that section.
+fresh checkout, and release 1.0 is not made. The Specification's Budgets section gives the top ports' figures of top-22 (`make port-slack`)
+but the lane pins' figures of top-11.
 
 ## Layout of the repository
 
