@@ -244,16 +244,15 @@ Budgets
 Port budgets count from the mean clock arrival at the port registers, as the sign-off times
 them, so clock insertion delay is not part of them. The clock arrivals of the port registers
 must then lie within 5% of the period of their mean (44.45 ps). They lie within 39.6 ps in the
-lane (run lane-7) and 55.2 ps in the top (run top-11), and within 47.0 ps over both levels
-(run top-11 with lane-7, ``make target-clock``). In shift mode every port of both levels has
+lane (run lane-7); in the top within 35.2 ps at SS but 48.9 ps at FF (run top-22), and within
+39.4 ps over both levels (run top-22 with lane-9, ``make target-clock``). In shift mode every port of both levels has
 5.0 ns in and out, half the shift period.
 
 The figures below are the worst slack, in ps, of the paths that start or end at each port,
 from the sign-off's timing reports. Setup is given at SS. Hold is given at the worse of SS and
 FF, with the corner named where it is FF. The lane's figures are from run lane-7, which signed
-off. The top's port figures (Top ports) are from run top-22, which is not signed off; the
-figures at the lane pins (Lane ports) are still those of run top-11, and ``make port-slack``
-writes top-22's in ``build/ports/`` (excerpt in ``runs/excerpts/top22_port_slack.txt``).
+off. The top's, at its ports and at the lane pins, are from run top-22, which is not signed
+off, read by ``make port-slack`` (excerpt in ``runs/excerpts/top22_port_slack.txt``).
 
 Lane ports
 ~~~~~~~~~~
@@ -268,47 +267,47 @@ The functional budgets and what each level reached:
      - Budget (functional)
      - Lane's part, top's part
      - Lane, setup and hold (run lane-7)
-     - Top at the lane pins, setup and hold (run top-11)
+     - Top at the lane pins, setup at SS and hold (run top-22)
    * - ``bus_data``, ``bus_start``, ``bus_end``, ``bus_bytes``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +36.2, +31.6
-     - -119.9 (lane 0), -8.4 at FF (lane 4)
+     - -27.9 (lane 7), +98.6 at FF (lane 4)
    * - ``lane_take``, ``lane_width``, ``lane_index``, ``rd_en``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +4.6 (``lane_take`` into a word clock gate), +19.9 at FF
-     - +58.0, -11.7 at FF (lane 4)
+     - +97.4 (lane 1), +30.3 at FF (lane 4)
    * - ``inj_en``, ``inj_pos_a``, ``inj_pos_b``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +148.9, +14.7 at FF
-     - +6.4, +21.9 at FF
+     - +54.7 (lane 0), +79.3 at FF (lane 4)
    * - ``core_rst``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +179.7, +15.0 at FF
-     - +95.5, -0.8 at FF (lane 4)
+     - +183.8 (lane 7), +47.8 at FF (lane 3)
    * - ``ecc_corrected``, ``ecc_uncorrectable``, ``rd_filler``
      - output delay 600 ps
      - 264 ps, 600 ps
      - +50.4, +84.3 at FF
-     - +52.5, +49.5
+     - +167.2, +21.7
    * - ``mac_word``
      - output delay 700 ps
      - 164 ps, 120 ps
      - +11.7, +47.1 at FF
-     - +73.2, +56.3 at FF (at the top's ``mac_word`` pins)
+     - +104.1, +30.5 at FF (at the top's ``mac_word`` pins)
    * - ``scan_in``
      - input delay 600 ps
      - 264 ps, none
      - +33.1, +3.9 at FF
-     - setup not timed, -42.1 at FF (lane 0)
+     - setup not timed, -0.9 at FF (lane 0)
    * - ``scan_out``
      - output delay 600 ps
      - 264 ps, none
      - +54.9, +44.2 at FF
-     - setup not timed, +108.7 at FF
+     - setup not timed, +68.3 at FF
    * - ``scan_en``
      - none, held by case analysis in both modes
      - none
@@ -337,7 +336,8 @@ setup. Their hold stays checked. ``scan_en`` has no budget at either level, sinc
 analysis holds it at 0 in functional mode and at 1 in shift mode. The flow alone leaves it
 free, with an input delay of 889 - 5000 ps that gives it the shift budget, so that it is
 buffered and repaired. In shift mode the lane reached +4,715.6 setup and +3.9 hold at FF
-(run lane-7), and the top at the lane pins +3,585.0 setup and -47.1 hold at FF (run top-11).
+(run lane-7), and the top at the lane pins -5.1 ps hold at SS and -20.8 ps at FF over all its
+shift paths, the credit registers the worst (run top-22; every path's setup has over 3.5 ns).
 
 One constraint set for eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,17 +348,16 @@ lane instance's pins by the lane's Liberty view. ``make flat-timing`` links eigh
 the lane's netlist into the top, reads the lane's extracted parasitics once for each instance,
 and reports the broadcast, the read path and the hold of every lane instance separately.
 
-In run top-11 (flat timing at SS, functional mode) the lane's own stages, t+2 to t+5, read
-the same in all eight instances (t+5 is the tightest at +111.5 ps, and t+3 and t+4 rest on
-the RAM's typical view), and so does the hold between the lane's registers (+28.8 ps, and
-+8.2 ps at FF). The read enable into each lane (t+1, +511.9 to +582.1 ps) and each lane's
-word to the top's pins (t+6, +70.3 to +123.8 ps) meet in every lane. The broadcast does not. It reaches the input
-registers of lanes 0, 1, 2, 5, 6 and 7 late, by up to 337.3 ps at lane 0, and by up to
-174.4 ps at lane 7 at FF, while lanes 3 and 4 meet (+31.8 and +201.5 ps). The same paths
-miss at the lane pins in the top's sign-off (-119.9 ps at lane 0), so the top's 600 ps part
-is what is exceeded. Hold from the top into lanes 0 and 4 misses at FF (-40.1 and -21.9 ps).
-Flat timing that closes at both corners is what shows the one constraint set to hold in all
-eight placements, and run top-11 does not yet show it.
+In run top-22 with lane-9 (flat timing, ``runs/excerpts/top22_flat_timing.txt``) the lane's own
+stages, t+2 to t+5, read the same in all eight instances (t+5 is the tightest at +111.6 ps at
+SS, and t+3 and t+4 rest on the RAM's typical view), and so does the hold between the lane's
+registers (+8.2 ps at FF). The read enable into each lane (t+1, +455.4 ps and more) and each
+lane's word to the top's pins (t+6, +73.1 ps and more) meet in every lane. The broadcast meets
+into lanes 1 to 6 and misses into lane 0 (-24.4 ps) and lane 7 (-44.2 ps) at SS, 16 ps worse
+than the top's sign-off reads at lane 7's pin (-27.9 ps): the lane's timing views leave the 5%
+derates out of their check arcs (see runs/top_eco22.rst). Hold from the top into lane 0's scan
+input misses at FF (-16.9 ps). Flat timing that closes at both corners is what shows the one
+constraint set to hold in all eight placements, and run top-22 does not yet show it.
 
 Top ports
 ~~~~~~~~~
