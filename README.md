@@ -92,8 +92,8 @@ both corners are loaded. The MAC credit's window between setup at SS and hold at
 trunk mostly on M2 (437 mm against 275 mm on M4 and 110 mm on M6); this OpenROAD's global
 router has no layer range for chosen nets. `make handoff` ran once on top-22 and lane-9 after
 their sign-off runs (2 minutes 25 seconds), but `make signoff` has not run end to end from a
-fresh checkout, and release 1.0 is not made. The Specification's Budgets section gives the top ports' figures of top-22 (`make port-slack`)
-but the lane pins' figures of top-11.
+fresh checkout, and release 1.0 is not made. The Specification's Budgets section now gives top-22's figures at the top's ports and the lane
+pins (`make port-slack`).
 
 ## Layout of the repository
 
