@@ -232,6 +232,7 @@ signoff:
 	$(MAKE) top-place-abstract
 	$(MAKE) lane-abstract
 	$(MAKE) top-route
+	$(MAKE) top-final
 	@failed=""; \
 	signoff run signoff/edb_lane.toml || failed="$$failed edb_lane"; \
 	signoff run signoff/edb_top.toml || failed="$$failed edb_top"; \
@@ -251,19 +252,19 @@ signoff-checks:
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC
 HANDOFF = build/handoff
-TOP_VIEWS_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+TOP_VIEWS_RUN = $(TOP_FLOW) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
   EDB_ABSTRACT_SOURCE=6_final EDB_ABSTRACT_DIR=$(abspath $(HANDOFF)/edb_top) \
   EDB_TYPICAL_LIBS=$(abspath $(LANE_ABSTRACT))/edb_lane_typical.lib
-handoff: $(LANE_BUILD)/eco.done $(TOP_BUILD)/route.done
+handoff: $(LANE_BUILD)/eco.done $(TOP_FINAL_DONE)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/edb_lane $(HANDOFF)/edb_top
 	$(MAKE) lane-abstract LANE_ABSTRACT=$(HANDOFF)/edb_lane
 	$(TOP_VIEWS_RUN) EDB_ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=views_slow
 	$(TOP_VIEWS_RUN) EDB_ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 	$(TOP_VIEWS_RUN) EDB_ABSTRACT_CORNER=typical RUN_LOG_NAME_STEM=views_typical
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/edb_top/edb_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF)/edb_top/edb_top.gds
 	cp $(LANE_ECO_RESULTS)/6_final.v $(HANDOFF)/edb_lane/edb_lane.v
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/edb_top/edb_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF)/edb_top/edb_top.v
 	for level in edb_lane edb_top; do \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/edb_common.sdc \
 	    $(HANDOFF)/$$level/ || exit 1; \

@@ -1,7 +1,7 @@
 # Pin order tables
 
 # Final databases of both levels
-PIN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+PIN_TOP_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 PIN_LANE_ODB ?= $(LANE_ECO_RESULTS)/6_final.odb
 
 # Name the run that made each database, since the tables carry it in their header.

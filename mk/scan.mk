@@ -1,7 +1,7 @@
 # Scan shift simulation
 
 LANE_NETLIST ?= $(LANE_ECO_RESULTS)/6_final.v
-TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 SCAN_BUILD ?= build/scan
 SCAN_SIM = python3 scripts/scan_sim.py
 

@@ -33,7 +33,7 @@ latest_stage = $(shell for stage in $(2); do file=$(1)/$$stage.odb; \
 TARGET_SYNTH ?= $(LANE_RESULTS)/1_synth.odb
 TARGET_FLOORPLAN ?= $(LANE_RESULTS)/2_1_floorplan.odb
 TARGET_LANE_DB ?= $(if $(wildcard $(LANE_ECO_RESULTS)/6_final.odb),$(LANE_ECO_RESULTS)/6_final.odb,$(call latest_stage,$(LANE_RESULTS),3_place 4_cts 6_final))
-TARGET_TOP_DB ?= $(call latest_stage,$(TOP_RESULTS),3_place 4_cts 6_final)
+TARGET_TOP_DB ?= $(if $(wildcard $(TOP_FINAL_RESULTS)/6_final.odb),$(TOP_FINAL_RESULTS)/6_final.odb,$(call latest_stage,$(TOP_RESULTS),3_place 4_cts 6_final))
 TARGET_LANE_CLOCK_DB ?= $(if $(wildcard $(LANE_ECO_RESULTS)/6_final.odb),$(LANE_ECO_RESULTS)/6_final.odb,$(call latest_stage,$(LANE_RESULTS),4_cts 6_final))
 TARGET_TOP_CLOCK_DB ?= $(TARGET_TOP_DB)
 

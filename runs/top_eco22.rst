@@ -159,3 +159,65 @@ open on slack, clocks, electrical and record, because each miss now stands in
 ``signoff/pending``. ``make port-slack`` then read every top port's and lane pin's worst slack
 from it (``runs/excerpts/top22_port_slack.txt``), and the Specification's top port table
 (Budgets, Top ports) takes those figures.
+
+Run top-22-eco2: every net routed again, and the cells of the changed nets only legalised
+---------------------------------------------------------------------------------------
+
+Two changes to the ECO's stage, each at a cause read on top-22-eco:
+
+* Legalisation moves only the new and resized cells. Every other cell is locked where it
+  stands, and so is a cell whose new master has the old one's size (a swap of threshold
+  voltage). Top-22-eco's legalisation had moved 2,200 unchanged cells by up to 6.2 um.
+* Every signal net is routed again from its global route (a machine note on ECOs: destroying
+  every wire and keeping the guides took 20 minutes on a smaller block, and slack stayed within
+  7 ps). The top's final database keeps the guides of the routing stage (43,220 of its 43,224
+  nets), and the incremental global routing gives the new nets theirs. The router then starts as
+  top-22's own routing did, with no wire left to route around and no pin whose access points
+  the old wires block (DRT-1231).
+
+Run top-22-eco2 (``make top-eco`` with this session's changes before commit, about 55 minutes):
+the same repair as top-22-eco (16 port skew buffers, 54 slew buffers, 92 resized cells, 496
+hold buffers from the resizer's hold repair); 936 cells new, resized or moved (5 of them resized
+cells that legalisation moved), 1,829 nets on them, max displacement 8.5
+um; detailed routing 15,572, 3,448, 2,853, 312, 96, 12, 2, 2 and 0 violations, 45 minutes on 14
+threads.
+
+Whole sign-off (``signoff run signoff/edb_top.toml -j 12 --out build/signoff-eco2``, excerpt in
+``runs/excerpts/top22eco2_signoff.txt``): SIGNOFF FAIL, 26 passed.
+
+===========  ==============================================================================
+Check        top-22-eco2 (against top-22)
+===========  ==============================================================================
+electrical   passes: no slew or capacitance miss (top-22: 19 slew misses, worst 353.5 ps); it
+             reads FAIL only because its pending row now has nothing under it
+clocks       passes: port register skew within 44.45 ps at every corner (top-22: 48.9 ps at
+             FF); FAIL only for the same reason
+slack        func setup -95.8 ps at SS on 111 endpoints (top-22: -40.2 ps on 42); func hold
+             -36.2 ps at SS on 7 endpoints, -15.4 ps at FF on 11; shift hold -36.2 ps at SS on
+             14, -16.0 ps at FF on 16 (top-22: 314 endpoints at FF)
+routing,     pass
+drc, lvs,
+placement,
+ir, macros
+===========  ==============================================================================
+
+Diagnosis, from a probe that listed the cells on every failing path of the routed result with
+its own extraction (the flow's final report reads the same -95.8 ps): 112 of the 113 failing
+setup paths run through cells that the ECO added, 78 of them through one hold buffer,
+``hold14399`` (HB4xp67), which the resizer's hold repair had put after the core reset's
+synchroniser (``u_core_rst_sync.stage2`` through ``_19313_``) ahead of a buffer tree to the
+active configuration's registers, and 32 through a second one on the same tree. Routed, that
+cell drives 7.3 fF at 144 ps of slew and adds 147 ps. The session timed the nets that it had
+split without their wires, and saw setup met. None of the failing hold paths runs through a
+new cell. The worst, ``u_landing.bus_inject[7]`` into ``u_landing.bus_take[1]``'s scan input,
+read +54.4 ps at SS on top-22 and +38.6 ps in the session after the port skew buffer on the
+capture leaf; routed again, the launching register's output net came back at 6.2 fF where it
+had been 25.6 fF, and its delay fell from 145.6 to 85.3 ps: a net that the ECO did not touch,
+routed shorter the second time. Routing every net again brings back the nets' lengths near,
+not exactly to, what the extraction read.
+
+What it gained: slew and port skew close, and routing and drc pass with every net routed again.
+
+Fix for the next run: hold cells go at each failing endpoint's own pin
+(``flow/edb_top/hold_endpoint.tcl``), so that no other path is slowed and no shared net is
+split; see the next run.

@@ -35,10 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold, keeping every existing buffer
-# A driver may be cloned to split its load; setup comes first so that hold buffers go only
-# where setup leaves room. The hold buffers are freed for the hold repair alone, as after the
-# tree: freed before the slew repair, they became its buffers on long wires (eleven HB1xp67 on
-# the first run with the slew margin, one at 526 ps of slew and -291 ps of setup once routed).
+# A driver may be cloned to split its load; setup comes first so that hold cells go only where
+# setup leaves room. The hold cells are freed for the hold repair alone, as after the tree:
+# freed before the slew repair, they became its buffers on long wires (eleven HB1xp67 on the
+# first run with the slew margin, one at 526 ps of slew and -291 ps of setup once routed).
 source $::env(EDB_TOP_DIR)/layers.tcl
 remove_fillers
 global_route -start_incremental -allow_congestion
@@ -54,31 +54,30 @@ edb_port_skew_mend core_clk $::env(EDB_PORT_SKEW_THRESHOLD) $::env(EDB_PORT_SKEW
 # the worst at 353.5 ps, where this session's repair had found 9
 repair_design -slew_margin $::env(EDB_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
+
+# Hold at the endpoints' own pins (flow/edb_top/hold_endpoint.tcl), keeping each endpoint's setup
+# at the setup margin. Run top-22-eco2 used the resizer's hold repair here, whose cells at shared
+# drivers cost setup once routed (-95.8 ps on 111 endpoints at sign-off).
+source $::env(EDB_TOP_DIR)/trim.tcl
+source $::env(EDB_TOP_DIR)/hold_endpoint.tcl
 if {[info exists ::env(EDB_HOLD_CELLS)]} {
   unset_dont_use $::env(EDB_HOLD_CELLS)
 }
-repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
-  -skip_pin_swap -verbose
-
-# Split each endpoint that hold repair left, then repair hold once more
-source $::env(EDB_TOP_DIR)/hold_split.tcl
-if {[edb_hold_split eco]} {
-  repair_timing -hold -hold_margin $::env(EDB_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_gate_cloning \
-    -skip_pin_swap -verbose
-}
+edb_hold_endpoints eco $::env(EDB_ECO_HOLD_MARGIN) $::env(EDB_ECO_SETUP_MARGIN) $::env(EDB_HOLD_CELLS) 2
 if {[info exists ::env(EDB_HOLD_CELLS)]} {
   set_dont_use $::env(EDB_HOLD_CELLS)
 }
+report_worst_slack -max
+report_worst_slack -min
 
 # The last ps by master swaps on the failing paths (flow/edb_top/trim.tcl): setup first, keeping
 # hold through each changed cell at 2 ps or more, then hold, keeping setup at 5 ps or more
-source $::env(EDB_TOP_DIR)/trim.tcl
 edb_trim max $::env(EDB_ECO_TRIM_TARGET) 2 8
 edb_trim min $::env(EDB_ECO_TRIM_TARGET) 5 8
 
 # A resized cell that the strip's script fixed in place (the trunk's repeaters) is freed, so that
-# legalisation can move it or its neighbours; on top-22 two upsized trunk repeaters stood too close
-# to each other for the padding (DPL-0033)
+# legalisation can move it; on top-22 two upsized trunk repeaters stood too close to each other
+# for the padding (DPL-0033)
 set freed 0
 foreach inst [$block getInsts] {
   if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -89,20 +88,45 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $freed resized cells that were fixed are free to move"
 
-# Legalise with the padding of the other stages, which check_placement holds every cell to
+# Legalise the new and resized cells alone. Every other cell is locked where it stands, and so is
+# a cell whose new master has the old one's size (a swap of threshold voltage), so that
+# legalisation moves no cell that the repair did not change. On top-22 the legalisation moved
+# 2,200 unchanged cells by up to 6.2 um, and each of their nets was routed again.
+set db [ord::get_db]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || ![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set master [$inst getMaster]
+  set old [$db findMaster [lindex [dict get $before $name] 0]]
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "ECO: [llength $locked] unchanged or same-size cells locked for legalisation"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Clear the wires of every net on a new, resized or moved cell, so that they are routed again
+# Count the cells that are new, resized or moved, and the nets on them
 set changed 0
+set moved 0
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    if {$location ne [$inst getLocation]} {
+      incr moved
+    }
+  }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -110,51 +134,77 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
-# Clear the wires of the cells next to each changed cell as well. On top-22 the ECO's detailed
-# routing stopped with DRT-1231 (a scan enable pin without an access point), where the wires
-# of the neighbours that stayed blocked every access point of a pin whose net was cleared.
-set reach [ord::microns_to_dbu $::env(EDB_ECO_NEIGHBOUR_REACH)]
-set bin [ord::microns_to_dbu 5]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  set box [$inst getBBox]
-  set bx [expr {[$box xMin] / $bin}]
-  set by [expr {[$box yMin] / $bin}]
-  for {set i -1} {$i <= 1} {incr i} {
-    for {set j -1} {$j <= 1} {incr j} {
-      set key "[expr {$bx + $i}] [expr {$by + $j}]"
-      if {![dict exists $bins $key]} continue
-      foreach other [dict get $bins $key] {
-        set obox [$other getBBox]
-        if {[$obox xMin] > [$box xMax] + $reach || [$obox xMax] < [$box xMin] - $reach ||
-            [$obox yMin] > [$box yMax] + $reach || [$obox yMax] < [$box yMin] - $reach} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} continue
-          dict set nets [$net getName] $net
-          incr neighbours
+puts "ECO: $changed cells new, resized or moved ($moved of the old cells moved), [dict size $nets] nets on them"
+
+# Clear the wires to be routed again (EDB_ECO_REROUTE).
+# all: every signal net, routed again from its global route. Top-22-eco cleared the wires of the
+# changed cells' nets and of their neighbours' (the cure for DRT-1231, a pin whose access points
+# the neighbours' wires blocked): 14,749 nets in the congested centre logic, routed again around
+# the wires that stayed, came back longer (sign-off: setup -183.2 ps, 80 slew misses). With every
+# wire cleared, the router starts from the guides as top-22's own routing did, and the new nets'
+# guides come from the incremental global routing below; the guides of the other nets are those
+# of the routing stage. The nets that were not changed come back close to, not exactly as, they
+# were: on top-22-eco2 one scan net came back 19 fF shorter, and its hold 90 ps lower.
+# changed: the nets on changed cells and those of the cells within EDB_ECO_NEIGHBOUR_REACH um of
+# them, for a second, small ECO on a routed ECO's database, where few cells change and the
+# other wires, with the extraction that timed them, stay as they are.
+set cleared 0
+if {$::env(EDB_ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "ECO: the wires of $cleared nets cleared; every signal net is routed again"
+} elseif {$::env(EDB_ECO_REROUTE) eq "changed"} {
+  set reach [ord::microns_to_dbu $::env(EDB_ECO_NEIGHBOUR_REACH)]
+  set bin [ord::microns_to_dbu 5]
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set box [$inst getBBox]
+    set bx [expr {[$box xMin] / $bin}]
+    set by [expr {[$box yMin] / $bin}]
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set key "[expr {$bx + $i}] [expr {$by + $j}]"
+        if {![dict exists $bins $key]} continue
+        foreach other [dict get $bins $key] {
+          set obox [$other getBBox]
+          if {[$obox xMin] > [$box xMax] + $reach || [$obox xMax] < [$box xMin] - $reach ||
+              [$obox yMin] > [$box yMax] + $reach || [$obox yMax] < [$box yMin] - $reach} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+            incr neighbours
+          }
         }
       }
     }
   }
-}
-puts "ECO: $neighbours nets of neighbouring cells cleared as well"
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
+  puts "ECO: the wires of $cleared nets cleared ($neighbours nets of neighbouring cells among them)"
+} else {
+  error "ECO: EDB_ECO_REROUTE is all or changed, not $::env(EDB_ECO_REROUTE)"
 }
-puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(EDB_GRT_ITERATIONS)
 
 # Route the cleared nets, then fill and connect the supplies

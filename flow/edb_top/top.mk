@@ -19,6 +19,13 @@ TOP_PLACE_ABSTRACT_FILES = $(TOP_PLACE_ABSTRACT)/edb_lane.lef $(TOP_PLACE_ABSTRA
 
 TOP_BUILD = build/edb_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
+# The top's final database, which sign-off, make signoff, the hand-off, the pin orders, the scan
+# simulation and the targets read: the routed database (variant base, made by route.done); the
+# ECO's stages (flow/edb_top/eco.mk) write variants of their own
+TOP_FINAL_VARIANT = base
+TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/$(TOP_FINAL_VARIANT)
+TOP_FINAL_DONE = $(TOP_BUILD)/route.done
+
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edb_top/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
@@ -104,8 +111,8 @@ top-picture: $(TOP_BUILD)/place.done
 	EDB_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_placed.boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_placed.boxes $(TOP_BUILD)/top_placed.png 1800 320
-top-picture-routed: $(TOP_BUILD)/route.done
-	EDB_PICTURE_ODB=$(TOP_RESULTS)/6_final.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_routed.boxes \
+top-picture-routed: $(TOP_FINAL_DONE)
+	EDB_PICTURE_ODB=$(TOP_FINAL_RESULTS)/6_final.odb EDB_PICTURE_BOXES=$(TOP_BUILD)/top_routed.boxes \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
 	$${PYTHON_EXE:-python3} flow/common/picture.py $(TOP_BUILD)/top_routed.boxes $(TOP_BUILD)/top_routed.png 1800 320
 
@@ -161,31 +168,12 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/stamps/route.in
 	touch $@
 top-route: $(TOP_BUILD)/route.done
 
-# Top timing ECO on the routed database, written as its own flow variant, as the lane's
-TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/eco
-# Clock uncertainty at the lanes' clock pins, the common constraints' 25 ps (setup) and 8 ps (hold)
-# and 20 ps more for what the lane's timing views leave out (flow/edb_top/eco.tcl).
-# Port register skew: a leaf clock driver whose port registers lie over 30 ps from the mean at
-# either corner gets up to three delay buffers, each kept only if it gains 2 ps or more.
-# Master swaps then bring failing endpoints to 3 ps (flow/edb_top/trim.tcl).
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco EDB_ECO_SETUP_MARGIN=10 EDB_ECO_HOLD_MARGIN=10 EDB_ECO_NEIGHBOUR_REACH=0.3 \
-  EDB_ECO_THREADS=$(TOP_ROUTE_THREADS) EDB_ECO_SLEW_MARGIN=12 \
-  EDB_PORT_SKEW_THRESHOLD=30 EDB_PORT_SKEW_MOST=3 EDB_PORT_SKEW_GAIN=2 \
-  EDB_LANE_PIN_SETUP_UNCERTAINTY=45 EDB_LANE_PIN_HOLD_UNCERTAINTY=28 EDB_ECO_TRIM_TARGET=3
-TOP_eco_INPUTS = $(TOP_BUILD)/stamps/route.in flow/edb_top/eco.tcl flow/edb_top/layers.tcl flow/edb_top/hold_split.tcl \
-  flow/edb_top/port_skew.tcl flow/edb_top/clock_balance.tcl flow/edb_top/trim.tcl flow/edb_top/top.mk
-$(TOP_BUILD)/stamps/eco.in: | $(TOP_BUILD)/route.done
-$(TOP_BUILD)/eco.done: $(TOP_BUILD)/stamps/eco.in
-	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/edb_top/eco.tcl RUN_LOG_NAME_STEM=eco
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO_FLOW) do-6_report do-gds
-	touch $@
-top-eco: $(TOP_BUILD)/eco.done
+# Top timing ECO on the routed database (its settings and rules are in flow/edb_top/eco.mk)
+include flow/edb_top/eco.mk
+top-final: $(TOP_FINAL_DONE)
+.PHONY: top-final
 
-.PHONY: top-cts top-grt top-grt-balance top-grt-repair top-route top-eco
+.PHONY: top-cts top-grt top-grt-balance top-grt-repair top-route
 
 # Bump feed points for sign-off's drop analysis, from the top's supply grid
 # Bumps stand on a 40 um grid with 16 um pads, VDD and VSS alternating.
