@@ -20,11 +20,11 @@ TOP_PLACE_ABSTRACT_FILES = $(TOP_PLACE_ABSTRACT)/edb_lane.lef $(TOP_PLACE_ABSTRA
 TOP_BUILD = build/edb_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
 # The top's final database, which sign-off, make signoff, the hand-off, the pin orders, the scan
-# simulation and the targets read: the routed database (variant base, made by route.done); the
-# ECO's stages (flow/edb_top/eco.mk) write variants of their own
-TOP_FINAL_VARIANT = base
+# simulation and the targets read: the second ECO stage's (make top-touch, flow/edb_top/eco.mk),
+# made on the first ECO stage's routed database, itself made on the routed database
+TOP_FINAL_VARIANT = touch
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/$(TOP_FINAL_VARIANT)
-TOP_FINAL_DONE = $(TOP_BUILD)/route.done
+TOP_FINAL_DONE = $(TOP_BUILD)/touch.done
 
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edb_top/config.mk \

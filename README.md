@@ -139,7 +139,7 @@ while place-and-route jobs ran beside it.
 | `make lane-check`, `make top-check` | the floorplan and scan checks |
 | `make lane-eco` | the lane's timing ECO on its routed database |
 | `signoff run ... --record` | writes a passing run's figures to `runs/signoff.csv`, which the record check compares later runs with |
-| `make top-cts`, `make top-grt`, `make top-grt-balance`, `make top-grt-repair`, `make top-route`, `make top-eco` | the top's clock tree with the lane branches and the group balance, global routing, the clock balance again on the global routes, repair on the global routes, detailed routing to GDS, and the ECO on the routed top (not yet run) |
+| `make top-cts`, `make top-grt`, `make top-grt-balance`, `make top-grt-repair`, `make top-route`, `make top-eco`, `make top-touch` | the top's clock tree with the lane branches and the group balance, global routing, the clock balance again on the global routes, repair on the global routes, detailed routing to GDS, the ECO on the routed top (every net routed again), and a second, small ECO on the first one's routed database (only the changed cells' nets routed again); `make top-final` makes the final database, the second ECO's |
 | `make pin-order` | the pin order tables of both levels' north and south edges in `doc/pins/`, from the final databases |
 | `scripts/strip_density.tcl`, `scripts/congestion_map.py` | row use in 20 x 2 um bins above the lanes, and a picture of global route track use from a database's guides |
 | `make top-bumps` | the bump feed points for sign-off's drop analysis (`signoff/edb_top.bumps.toml`) |
