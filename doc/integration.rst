@@ -12,7 +12,8 @@ at the ports in the Interface document.
 Clocks
 ------
 
-Pin positions in this document are those of run top-22's final database (the same as top-11's).
+Pin positions in this document are those of the top's final database, run top-22-touch (the same as
+top-22's and top-11's).
 
 ==============  =================================  ==============================================
 Pin             Where                              Connect to
@@ -161,7 +162,7 @@ Scan and test pins
 Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. For k below 32, chain k is
 chain ``k mod 4`` of lane ``k div 4``. Chains 32 to 35 are the top's, and chain 35 holds the
 ring domain. Lengths and polarity are those that the scan shift simulation measured on run
-top-22's routed netlist with the lane's netlist of run lane-9 in each lane (``make
+top-22-touch's routed netlist with the lane's netlist of run lane-9 in each lane (``make
 scan-sim``):
 
 ============  =========  ===========  =================================
@@ -200,9 +201,9 @@ The drops of the two levels add, so the specification's 3% static drop per rail 
 Drop                             Share       Reached (estimate)
 ===============================  ==========  =========================================
 inside a lane                    1%          VDD 0.54%, VSS 0.52% (run lane-7)
-top alone                        2%          1.27% worst rail (run top-22)
-at each lane's pins, combined    3%          1.75% worst (run top-22 with lane-9,
-                                             ``make target-ir``)
+top alone                        2%          1.27% worst rail (run top-22-touch)
+at each lane's pins, combined    3%          1.75% worst (run top-22-touch with
+                                             lane-9, ``make targets``)
 ===============================  ==========  =========================================
 
 Pin orders
@@ -211,7 +212,7 @@ Pin orders
 The tables in ``doc/pins/`` give every pin of the wide edges with its layer and x position,
 west to east. ``make pin-order`` writes them from the final databases of both levels with
 ``scripts/pin_order.tcl``, and each table names the database and run it was read from. The
-figures below are from runs top-22 and lane-9.
+figures below are from runs top-22 and lane-9; top-22-touch's tables give the same positions.
 
 ================================  ============================================================
 Table                             Edge
@@ -268,7 +269,8 @@ target needs both levels routed, and the SPEF comes from each level's last whole
 (``build/signoff/<level>``), so ``make signoff`` must have run first on the same databases.
 ``make handoff`` ran end to end once, on run top-22 and lane-9 in a build folder that started
 empty, after both whole sign-off runs (2 minutes 25 seconds; runs/top_route22.rst lists what it
-built). It has not run from a fresh checkout, and top-22 is not signed off.
+built). It has not run on the final database, top-22-touch, nor from a fresh checkout, and
+the top is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +311,8 @@ built). It has not run from a fresh checkout, and top-22 is not signed off.
 
 The lane's views, its SPEF included, come from the lane's final routed database and its
 whole sign-off run; run lane-9 passed it. The top's come from its final routed database and its
-last whole sign-off run, those of run top-22. Top-22 is not signed off (see Known limits), so
-views made from it serve floorplanning and early timing only.
+last whole sign-off run, those of run top-22-touch. The top is not signed off (see Known
+limits), so views made from it serve floorplanning and early timing only.
 
 Read the SDC files from the root of a checkout. Each sources ``constraints/edb_common.sdc`` by
 that path, and the port budgets call the sign-off's ``at_mean_arrival`` procedure, so that
@@ -322,7 +324,7 @@ with twice the common derate. These figures therefore rest on it and are estimat
 * the timing of every path into or out of a RAM, in the lane's sign-off and in flat timing
   (the read stages at t+3 and t+4, and the RAM write),
 * the power of each lane (34.72 mW at TT in the workload, run lane-7) and of the top with its
-  lanes (323.06 mW, run top-22),
+  lanes (323.12 mW, run top-22-touch; 323.06 mW on top-22),
 * every static drop figure above, which counts 1.5 mW per RAM.
 
 No lane port reaches a RAM without a register between, so the port arcs of the lane's
@@ -331,17 +333,19 @@ Liberty views do not pass through the RAM's model.
 Known limits
 ------------
 
-* The top is not signed off. Run top-22 routed with no violation, and its whole sign-off run
-  ended SIGNOFF FAIL with 24 checks passed; placement, lvs, routing, drc and ir pass. The
-  misses are listed in ``signoff/pending``: setup -40.2 ps at SS inside the top's centre logic
-  and into lane 7's ``bus_data`` pins (-27.9 ps), hold -14.1 ps at FF on ``mac_credit`` into
-  the credit registers, shift hold -20.8 ps at FF, 19 slew misses up to 353.5 ps, and the port
-  register skew, 48.9 ps at FF against 44.45 ps (35.2 ps at SS). Specification, section
-  Budgets, gives every port's figure as of run top-11. The timing ECO on the routed top
-  (``make top-eco``, run top-22-eco in runs/top_eco22.rst) routed with no violation but read
-  worse at sign-off (setup -183.2 ps, 80 slew misses), because the nets it cleared in the
-  centre logic came back longer; the views, pin orders and figures here are of top-22 without
-  it.
+* The top is not signed off. Its final database, run top-22-touch, is top-22's routed database
+  after two ECO stages (runs/top_eco22.rst): ``make top-eco`` routes every net again and
+  ``make top-touch`` then routes only the changed cells' nets and their neighbours' again.
+  Its whole sign-off passes setup at every corner, slew, capacitance, port register skew,
+  placement, lvs, routing, drc and ir. Hold misses on few endpoints, listed in
+  ``signoff/pending``: -20.5 ps at SS on 7 endpoints in func mode and 15 in shift mode (scan
+  and data inputs whose nets the second stage routed again), and ``mac_credit[7]`` into lane
+  7's credit register, -13.3 ps at FF and -3.9 ps at TT in func mode, -19.7 ps at FF in shift
+  mode. The credit registers' window between setup at SS and hold at FF is narrower than the
+  smallest hold cell's step. Specification, section Budgets, gives top-22's figures at the
+  ports and lane pins; the final database's are in ``runs/excerpts/top22touch_port_slack.txt``
+  (``make port-slack``). Flat timing over both levels reads setup -12.4 ps and hold -31.0 ps
+  at SS (runs/excerpts/top22touch_flat_timing.txt).
 * A single-lane port accepts a second full cell only ``16 - STAGE_DEPTH`` cycles after the
   first, 4 cycles at the built depth of 12. ``cell_ready`` enforces the spacing, so a source
   that follows ``cell_ready`` loses no cell.

@@ -405,3 +405,36 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 0 after detailed routing; deck passes
      - 16 port skew delay buffers, 54 slew buffers, 496 hold buffers
      - :doc:`top_eco22`
+   * - top-22-eco2
+     - edb_top
+     - d71818f's legalisation and rerouting, with the resizer's hold repair that d71818f replaces
+     - ``make top-eco`` on top-22 with only new and resized cells legalised and every net routed again, routed, whole sign-off (SIGNOFF FAIL, 26 passed; electrical and clocks pass, their pending rows empty); not the final database
+     - -47.9 (session, before), -1.0 (session, after), -95.8 (sign-off, SS; 112 of 113 failing paths through the resizer's hold buffers at shared drivers)
+     - -4,624 (flow's final report)
+     - -36.2 (sign-off, SS), -15.4 (sign-off, FF func), -16.0 (sign-off, FF shift, 16 endpoints)
+     - 0
+     - 0 after detailed routing (45 minutes); deck passes
+     - 16 port skew delay buffers, 54 slew buffers, 496 hold buffers
+     - :doc:`top_eco22`
+   * - top-22-eco3
+     - edb_top
+     - d71818f
+     - ``make top-eco`` on top-22 with hold cells at the endpoints' own pins, routed; whole sign-off stopped after 24 checks to keep memory for the next stage (mutants, routing and drc not run); not the final database
+     - -1.0 (session, after), -30.2 (flow's final report, with the lanes' 20 ps), -10.2 (sign-off, SS, 5 endpoints into lane 7)
+     - -116.3 (flow's final report)
+     - -5.9 (session, after), -41.9 (sign-off, SS), -23.5 (sign-off, FF, 146 endpoints in shift mode)
+     - 0
+     - 0 after detailed routing (46 minutes)
+     - 16 port skew delay buffers, 54 slew buffers, 318 hold cells at endpoints
+     - :doc:`top_eco22`
+   * - top-22-touch
+     - edb_top
+     - 08acada
+     - ``make top-touch`` on top-22-eco3 (only the changed cells' nets and their neighbours' routed again, TT loaded), routed, whole sign-off (SIGNOFF FAIL, 26 passed; electrical and clocks pass once their empty pending rows are removed; slack open on hold); the final database
+     - +3.3 (session, after), -5.3 (flow's final report, with the lanes' 20 ps), setup met at every corner (sign-off)
+     - -7.4 (flow's final report)
+     - -5.8 (session, after), -20.5 (sign-off, SS), -13.3 (sign-off, FF func), -19.7 (sign-off, FF shift, 13 endpoints)
+     - 0
+     - 0 after detailed routing (39 minutes); deck passes
+     - 1 port skew delay buffer, 16 slew buffers, 36 resized cells, 144 hold cells at endpoints
+     - :doc:`top_eco22`

@@ -221,3 +221,110 @@ What it gained: slew and port skew close, and routing and drc pass with every ne
 Fix for the next run: hold cells go at each failing endpoint's own pin
 (``flow/edb_top/hold_endpoint.tcl``), so that no other path is slowed and no shared net is
 split; see the next run.
+
+Run top-22-eco3: hold cells at the endpoints' own pins
+------------------------------------------------------
+
+The resizer's hold repair is replaced by ``flow/edb_top/hold_endpoint.tcl``: each endpoint under
+the hold margin (10 ps) gets a delay cell of its own at its pin, the fastest of HB1xp67 to
+HB4xp67 that brings hold to the margin while setup at that endpoint stays at the setup margin
+(10 ps), and a second one ahead of the first where one is not enough. The net ahead keeps its
+shape (one load pin for another at the same place), so the session's timing holds to a few ps,
+and no other endpoint's path is slowed.
+
+Run top-22-eco3 (``make top-eco``, commit d71818f's scripts): 317 endpoints under 10 ps, 315
+brought to the margin with 318 cells (most HB2xp67, +16 ps), one left short and one with no
+room in setup (lane 7's MAC credit register, -5.9 ps with 16.7 ps of setup); setup after the
+repair and the trim -1.0 ps in the session. 471 cells new, resized or moved, 945 nets on
+them; detailed routing 15,543, 3,269, 2,860, 336, 133, 55, 19, 15, 15 and 0 violations, 46
+minutes on 14 threads.
+
+The run's own script was edited while it ran (the second stage's clearing mode was added to
+``flow/edb_top/eco.tcl``). OpenROAD reads its script as it goes; the log shows every step of
+the script as it stood at the start, through the writing of the fill stage's database, after
+which the session read on into the new text and stopped on an unset variable. The stage's two
+last steps (the final report and the GDS, ``do-6_report do-gds``) were then run by hand on the
+written database, and the stage's input stamp was brought up to date, since with
+``EDB_ECO_REROUTE=all`` the edited script does what the first one did.
+
+The flow's final report on the extraction: setup -30.15 ps, into lane 7's ``bus_data[625]``
+with the lanes' 20 ps more of uncertainty, TNS -116.3 ps; hold -41.9 ps at
+``u_landing.bus_take[1]``'s scan input, the net of top-22-eco2's diagnosis routed short again.
+
+Whole sign-off of top-22-eco3 (``signoff run signoff/edb_top.toml -j 10 --out
+build/signoff-eco3``): it ran beside the second stage below, whose first try was killed by the
+kernel for memory (exit 137) during its detailed routing; on the second try a watchdog stopped
+this sign-off run at 2 GB of free memory, after 24 checks. Those read: setup -10.2 ps at SS on
+5 endpoints (the landing register into lane 7's ``bus_data``); hold -41.9 ps at SS
+(``u_landing.bus_take[1]``'s scan input, as in the flow's report), -23.5 ps at FF in shift mode
+on 146 endpoints, 124 of them the shadow configuration into the active copy, which the ECO had
+brought to +16 ps in its session; electrical and clocks pass, as do lvs, ir, placement and the
+rest of the 24. Mutants, routing and drc did not run. Routing every net again moves each
+net's length a little, and short paths with it: the hold cells' 10 ps margin did not cover it.
+
+Run top-22-touch: a second, small ECO on top-22-eco3
+----------------------------------------------------
+
+``make top-touch`` runs the same script on top-22-eco3's routed database and its extraction,
+with two differences: only the changed cells' nets, and those of the cells within 0.3 um of a
+changed cell (the cure for DRT-1231 on top-22's first trial), are routed again, so that every
+other wire stays as the extraction read it; and the session loads the typical corner as well,
+since sign-off reads hold at TT, where the MAC credit's inputs are worst (top-22-eco2: -10.6
+ps at TT in shift mode into lane 0's credit register), and the other stages load SS and FF
+only.
+
+Its session (commit d71818f's scripts, settings of commit 08acada): port skew, one delay buffer
+on one leaf (36.9 ps, predicted 32.4 ps); slew repair at the 12% margin, 16 buffers on 17 nets;
+setup repair, 36 cells resized; hold, 143 endpoints under 10 ps over the three corners, 142
+brought to the margin, lane 7's MAC credit register again with no room in setup (-5.8 ps);
+setup +3.27 ps after the repair. 188 cells new, resized or moved (max displacement 5.0 um), 372
+nets on them and 2,149 nets of neighbouring cells, 2,361 in all, routed again: 10,632, 963,
+576, 151, 105, 75, 2, 1, 1 and 0 violations, 39 minutes on 14 threads (peak 32.4 GB). The first
+try of this stage was killed for memory beside the sign-off run above and is not counted.
+
+The flow's final report on its extraction: setup -5.3 ps into lane 0's pins with the lanes' 20
+ps more of uncertainty, TNS -7.4 ps; hold -20.5 ps at SS at ``u_arbiter.g_port[3].u_bucket.level[21]``.
+
+Whole sign-off of top-22-touch (``signoff run signoff/edb_top.toml -j 14``, about 33 minutes;
+excerpt in ``runs/excerpts/top22touch_signoff.txt``): SIGNOFF FAIL, 26 passed; failed:
+electrical and clocks, each only because its pending row now had nothing under it; open: slack
+and record. With those two rows removed, ``signoff run signoff/edb_top.toml --only
+lock,slack,clocks,electrical --out build/signoff-touch-rows`` read electrical PASS (13 of 13),
+clocks PASS (13 of 13) and slack OPEN with the same figures.
+
+===========  ==============================================================================
+Check        top-22-touch (against top-22)
+===========  ==============================================================================
+slack        setup passes at SS, TT and FF in both modes (top-22: -40.2 ps at SS on 42
+             endpoints). Hold: func -20.5 ps at SS on 7 endpoints (``u_active.burst[47]`` into
+             ``u_arbiter.g_port[3].u_bucket.level[21]``'s scan input, +32.1 ps on top-22-eco3),
+             -3.9 ps at TT on 3, -13.3 ps at FF on 5 (``mac_credit[7]`` into lane 7's credit
+             register); shift -20.5 ps at SS on 15, -10.5 ps at TT on 5, -19.7 ps at FF on 13
+             (top-22: -20.8 ps at FF on 314)
+electrical   passes (top-22: 19 slew misses, worst 353.5 ps)
+clocks       passes, port register skew within 44.45 ps at every corner (top-22: 48.9 ps at
+             FF)
+routing,     pass
+drc, lvs,
+placement,
+ir, macros,
+mutants
+===========  ==============================================================================
+
+The project's own checks on this run (``make flat-timing``, ``make scan-sim``, ``make
+fourstate``, ``make targets``): flat timing fails on slack only (SS func setup -12.4 ps on 3
+endpoints, ``cell_ready[5]`` and the broadcast into lanes 7 and 0 at -1.3 and -0.3 ps; hold
+-31.0 ps at SS on 50 endpoints, the cell bus inputs into the occupancy counters and the credit
+registers; FF hold -23.0 ps; excerpt in ``runs/excerpts/top22touch_flat_timing.txt``); scan
+shift 36 of 36 chains; four-state passes; every target passes (port register skew over both
+levels 41.2 ps, combined drop 1.75%). ``make port-slack`` read each top port's and lane pin's
+worst slack from it (``runs/excerpts/top22touch_port_slack.txt``); ``make pin-order`` wrote the
+pin tables again from it, with the same positions.
+
+Decision. Top-22-touch is the top's final database: sign-off, ``make signoff`` (which now builds
+both ECO stages, ``make top-final``), the hand-off, the pin orders, the scan simulation and the
+targets read it. What stays open is hold on the endpoints above. The second stage read the
+scan input above at or over its margin in its session, and routing it with its neighbours again
+moved it by 52 ps; a further pass of the same stage would take those, and was not run for lack
+of session time. Lane 7's MAC credit register has no room: in the session 16.7 ps of setup at
+SS stood against -5.8 ps of hold, and the fastest hold cell costs more setup than that.

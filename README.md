@@ -8,13 +8,14 @@ bucket per port, so that every lane of a port leaves in the same cycle. The desi
 ASAP7 at 1.125 GHz (889 ps) as a top level, `edb_top`, that holds eight placements of one
 hardened lane partition, `edb_lane`, each with three `fakeregfile_128x64` RAMs.
 
-![Routed top, run top-22](runs/top22_routed.png)
+![Routed top, run top-22-touch](runs/top22touch_routed.png)
 
-The picture shows the routed top of run top-22 (888.3 x 169.3 um), whose detailed routing
-ended with no violation: the eight lanes in one row along the south edge, the decision logic
+The picture shows the final routed top of run top-22-touch (888.3 x 169.3 um), whose detailed
+routing ended with no violation: the eight lanes in one row along the south edge, the decision logic
 at the centre of the north strip under the cell bus pins, and the broadcast repeaters' diagonals
 above each lane; flops in blue, logic in orange, buffers in green, clock gates in red and fill
-in grey. `runs/top22_congestion.png` is the track use of its global routes after repair.
+in grey. `runs/top22_congestion.png` is the track use of top-22's global routes after repair,
+on which both ECO stages build; `runs/top22_routed.png` shows top-22 before them.
 `runs/top_placed.png` shows the placed top of run top-5, and `runs/lane_final.png` the routed
 lane of run lane-6 after its ECO, with fill in grey.
 
@@ -27,18 +28,20 @@ whole sign-off (SIGNOFF PASS, 29 checks) with the same figures as lane-8 (setup 
 
 Run top-22 (`runs/top_route22.rst`) cuts the rows under the band above the lanes, clocks the
 lane-side registers through repeaters, and lets the flow repair hold between the two clocks,
-as the shift mode times it. Detailed routing ends with no violation. Its whole sign-off ends
-SIGNOFF FAIL with 24 checks passed (run again at a143660 with the same figures: SIGNOFF OPEN,
-26 passed, each miss now standing in `signoff/pending`): placement, lvs, routing, drc and ir (1.27%) pass; clocks
-fails on port register skew at FF (48.9 ps against 44.45 ps; it passes at SS and TT); slack
-(setup -40.2 ps at SS, func hold -14.1 ps at FF, shift hold -20.8 ps at FF) and electrical
-(19 slew misses, worst 353.5 ps) stay open, each in `signoff/pending`. `make top-eco` now
-routes to no violation, with a step that mends port register skew at both corners, 20 ps more
-at the lanes' inputs for what their timing views leave out, and master swaps on the last
-failing paths (`runs/top_eco22.rst`). Its session read -1.0 ps setup and +4.6 ps hold, but the
-14,749 nets that it cleared in the congested centre logic came back longer, and its whole
-sign-off (run top-22-eco) read setup -183.2 ps and 80 slew misses, so top-22 without the ECO
-stays the final database. The table gives each
+as the shift mode times it. Detailed routing ends with no violation; its whole sign-off read
+setup -40.2 ps at SS, hold -20.8 ps at FF on 314 endpoints in shift mode, port register skew
+48.9 ps at FF and 19 slew misses. Two ECO stages on it now make the final database
+(`runs/top_eco22.rst`). `make top-eco` mends port register skew at both corners, repairs slew
+and setup on the extraction, puts hold cells at the failing endpoints' own pins, legalises only
+the cells that it changed, and routes every net again from its global route (run
+top-22-eco3). `make top-touch` then does the same on that routed database with the typical
+corner loaded as well, and routes only the changed cells' nets and their neighbours' again
+(run top-22-touch, the final database). Its whole sign-off: setup, slew, capacitance and port
+register skew pass at every corner; hold misses on a few endpoints (worst -20.5 ps at SS on a
+scan input that read +32.1 ps before the second stage, most likely on a net that it routed again; lane 7's MAC credit register -19.7 ps at
+FF in shift mode, whose window between setup at SS and hold at FF is narrower than the smallest
+hold cell's step), which stand in `signoff/pending`. The table gives each
+The table gives each
 target against what has been measured, with the run and commit that measured it; the runs are
 listed in `runs/index.rst`.
 
@@ -64,36 +67,36 @@ listed in `runs/index.rst`.
 | Top global route overflow | none | top-20 and top-22: none, also after repair; top-14 (60 um strip): 1,165 tracks, all at x = 420 to 460 um | top-22, bc79386; top-20, b2d46d3; top-14, 96ff6f9 |
 | Strip density within 10 um of the lanes | at most 70% after repair | top-22: 46.6% at placement, 68.7% after repair; top-20: 42.0% and 56.5%; top-11: 85 to 91% after repair | top-22 (`scripts/strip_density.tcl`), bc79386 |
 | Top setup on the global routes after repair | within about 30 ps of 0 before detailed routing | top-22: -1.91 ps, TNS -1.91 ps, hold -18.8 ps (the setup pass reached +10.5 ps against its 40 ps margin); top-20: -6.1 ps, hold -52.1 ps | top-22, bc79386; top-20, f9bb96c |
-| Top setup and hold, extracted (sign-off) | 0 ps | top-22: func setup -40.2 ps at SS (42 endpoints; `u_active.read_threshold[156]` into port 6's bucket levels, the landing register into lane 7's `bus_data` at -27.9 ps); func hold -14.1 ps at FF (17 endpoints, `mac_credit` into the credit registers); shift hold -20.8 ps at FF (314 endpoints). Top-20: -54.8 ps, -58.0 ps, -75.6 ps | top-22 whole run, bc79386; top-20, f9bb96c |
-| Top static IR drop (sign-off, bumps) | 2% per rail | top-22: 1.27% worst rail, fed from 352 bump points a rail; top-20: VDD 1.19%, VSS 1.23%; top-11: VDD 3.14%, VSS 2.90% | top-22 whole run, bc79386; top-20, f9bb96c |
-| Top detailed routing | no violation | top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-20: none after 7 passes; top-11 (60 um strip, capped): 22,597 after two passes | top-22, bc79386; top-20, f9bb96c; top-11, f202e1f |
-| Flat timing over both levels, SS and FF, func and shift | 0 ps | top-22: SS func setup -44.2 ps (39 endpoints; landing `bus_data[156]` into lane 7), hold -21.5 ps; FF func setup +115.1 ps, hold -21.9 ps; shift hold -21.5 ps at SS, -22.4 ps at FF (320 endpoints, the credit registers, the shadow configuration into the active copy and scan inputs inside lane 0). Top-11: setup -337.3 ps, hold -50.0 ps | `make flat-timing` on top-22's and lane-9's whole runs, bc79386 (`runs/excerpts/top22_flat_timing.txt`) |
+| Top setup and hold, extracted (sign-off) | 0 ps | top-22-touch (final): setup passes at SS, TT and FF in both modes; hold func -20.5 ps at SS (7 endpoints), -13.3 ps at FF (`mac_credit[7]` into lane 7's credit register); shift -20.5 ps at SS (15 endpoints), -19.7 ps at FF (13). Top-22-eco3: setup -10.2 ps, hold -41.9 ps at SS, 146 endpoints at FF in shift mode. Top-22: setup -40.2 ps at SS (42 endpoints), func hold -14.1 ps at FF, shift hold -20.8 ps at FF (314 endpoints) | top-22-touch whole run, 08acada; top-22-eco3, d71818f; top-22, bc79386 |
+| Top static IR drop (sign-off, bumps) | 2% per rail | top-22-touch: VDD 1.27%, VSS 1.23%, fed from 352 bump points a rail; top-22: 1.27% worst rail; top-11: VDD 3.14%, VSS 2.90% | top-22-touch whole run, 08acada; top-22, bc79386 |
+| Top detailed routing | no violation | top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-22-eco3 (every net again): none after 10 passes, 46 minutes; top-22-touch (2,361 nets again): none after 10 passes, 39 minutes; top-11 (60 um strip, capped): 22,597 after two passes | top-22, bc79386; top-22-eco3, d71818f; top-22-touch, 08acada; top-11, f202e1f |
+| Flat timing over both levels, SS and FF, func and shift | 0 ps | top-22-touch: SS func setup -12.4 ps (3 endpoints: `cell_ready[5]`, and the broadcast into lanes 7 and 0 at -1.3 and -0.3 ps), hold -31.0 ps (50 endpoints: the cell bus inputs into the occupancy counters, the credit registers); FF func setup +127.5 ps, hold -23.0 ps; shift hold -31.1 ps at SS, -22.8 ps at FF. Top-22: setup -44.2 ps, hold -21.5 ps at SS, shift hold -22.4 ps at FF on 320 endpoints | `make flat-timing` on top-22-touch's and lane-9's whole runs, 08acada (`runs/excerpts/top22touch_flat_timing.txt`); top-22, bc79386 |
 | Lane clock pins at the top | lane insertion ahead of the top's registers | after the tree 380.2 to 399.3 ps against 390.7 ps; on the M2-M8 global routes 431.2 to 548.1 ps against 484.3 ps | top-8, 8e7cf64 |
-| Clock skew at port registers over both levels | 44.45 ps from the mean | top-22 with lane-9: 39.4 ps, passes; top-11 with lane-7: 47.0 ps. The top alone reads 48.9 ps at FF in sign-off (35.2 ps at SS) | top-22 (`make target-clock`), bc79386 |
-| Combined static IR drop | 3% per rail | top-22 with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22 whole run (`make target-ir`), bc79386 |
-| Whole sign-off of the top | SIGNOFF PASS | top-22: SIGNOFF FAIL, 24 passed; clocks fails (port skew 48.9 ps at FF); slack, electrical and record open in `signoff/pending`; placement, lvs, routing, drc, ir, macros, levels, goals, gatesim and bench pass. Top-20: SIGNOFF FAIL, 20 passed; top-22-eco (`make top-eco` on top-22): SIGNOFF OPEN, 26 passed, setup -183.2 ps, 80 slew misses, port skew 58.7 ps at FF on one damaged leaf clock net; not the final database | top-22, bc79386; top-20, f9bb96c; top-22-eco, 20d9dc6 |
+| Clock skew at port registers over both levels | 44.45 ps from the mean | top-22-touch with lane-9: 41.2 ps, passes; top-22 with lane-9: 39.4 ps. The top alone: passes at every corner on top-22-touch (top-22: 48.9 ps at FF) | top-22-touch (`make targets`), 08acada; top-22, bc79386 |
+| Combined static IR drop | 3% per rail | top-22-touch with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22-touch whole run (`make targets`), 08acada |
+| Whole sign-off of the top | SIGNOFF PASS | top-22-touch (final): SIGNOFF FAIL, 26 passed; open on slack (hold only) and record; electrical and clocks read FAIL only because their pending rows had nothing under them, and pass (`--only`) with the rows removed; placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22: SIGNOFF FAIL, 24 passed; top-22-eco2: SIGNOFF FAIL, 26 passed, setup -95.8 ps | top-22-touch, 08acada (`runs/excerpts/top22touch_signoff.txt`); top-22, bc79386; top-22-eco2, d71818f |
 | Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, 7764cf9 |
 | Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane for all 13,169 reads of the workload run: `bench_read_latency_cycles` 6, `bench_read_latency_spread_cycles` 0, `bench_unaligned_reads` 0; the first read 6 cycles on every lane in all 12 bench runs | bench goals (`make bench-top`); `make target-latency`, beae372 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 7764cf9 |
 | Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | lane-6 ECO 3 sign-off, 59e4423 |
 | Coverage of the RTL (lines, branches) | 90%, 90% | top 100%, 97.5% (159 of 163); lane 100%, 100% | coverage, 7764cf9; lane-6 ECO 3 sign-off, 59e4423 |
 | Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5; run again at bc79386, passes |
-| Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 chains on top-22's routed netlist, the lane's netlist in each lane | `make scan-sim`, top-22 and lane-9, bc79386 |
+| Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 chains on top-22-touch's routed netlist, the lane's netlist in each lane | `make scan-sim`, top-22-touch and lane-9, 08acada |
 
-Open items, in the order the next pass takes them. The top's ECO must keep its re-routed nets
-short: top-22-eco cleared the nets of every cell within 0.3 um of a changed cell (9,533 of its
-14,749 nets), the cure for DRT-1231 on the first trial, and the incremental global routing,
-with congestion allowed, sent some of them round the centre logic's occupied tracks; its repair
-also times new nets on wire-load models. A way round DRT-1231 that clears fewer nets, and
-estimated parasitics for the new nets, are the next attempts. The port skew step worked on
-the leaves it targets and can move into the flow's clock balance on the global routes, where
-both corners are loaded. The MAC credit's window between setup at SS and hold at FF is about
-30 ps at SS, less than the smallest hold cell's step there. The global router put top-20's
-trunk mostly on M2 (437 mm against 275 mm on M4 and 110 mm on M6); this OpenROAD's global
-router has no layer range for chosen nets. `make handoff` ran once on top-22 and lane-9 after
-their sign-off runs (2 minutes 25 seconds), but `make signoff` has not run end to end from a
-fresh checkout, and release 1.0 is not made. The Specification's Budgets section now gives top-22's figures at the top's ports and the lane
-pins (`make port-slack`).
+Open items, in the order the next pass takes them. Hold on the final database: a third pass of
+`make top-touch` style on top-22-touch would take the few endpoints that its own rerouting of
+neighbouring nets moved (the session read them at the margin); it was not run, for lack of
+session time. Lane 7's MAC credit register: in the session, 16.7 ps of setup at SS stood
+against -5.8 ps of hold, and the fastest hold cell costs more setup than that, so the budget
+split of `mac_credit` or the credit registers' clock must change. Routing every net again (the
+first ECO stage) moves short paths' hold by up to 90 ps (one scan net); the second stage keeps
+the other wires. The port skew step can move into the flow's clock balance on the global
+routes, where both corners are loaded. The global router put top-20's trunk mostly on M2 (437
+mm against 275 mm on M4 and 110 mm on M6); this OpenROAD's global router has no layer range for
+chosen nets. `make handoff` ran once on top-22 and lane-9 (2 minutes 25 seconds), not yet on
+the final database; `make signoff` has not run end to end from a fresh checkout, and release
+1.0 is not made. The Specification's Budgets section gives top-22's figures at the top's ports
+and the lane pins (`make port-slack`), not yet the final database's.
 
 ## Layout of the repository
 
