@@ -267,10 +267,11 @@ Hand-off views
 ``build/handoff/edb_top/``. They are build outputs and are not kept in the repository. The
 target needs both levels routed, and the SPEF comes from each level's last whole sign-off run
 (``build/signoff/<level>``), so ``make signoff`` must have run first on the same databases.
-``make handoff`` ran end to end once, on run top-22 and lane-9 in a build folder that started
-empty, after both whole sign-off runs (2 minutes 25 seconds; runs/top_route22.rst lists what it
-built). It has not run on the final database, top-22-touch, nor from a fresh checkout, and
-the top is not signed off.
+``make handoff`` ran end to end on run top-22 and lane-9 in a build folder that started empty,
+after both whole sign-off runs (2 minutes 25 seconds; runs/top_route22.rst lists what it
+built), and again on the final database, run top-22-touch, with lane-9, after top-22-touch's
+whole sign-off run (3 minutes 3 seconds, the same twelve views a level; runs/top_eco22.rst).
+It has not run from a fresh checkout, and the top is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -328,3 +328,8 @@ scan input above at or over its margin in its session, and routing it with its n
 moved it by 52 ps; a further pass of the same stage would take those, and was not run for lack
 of session time. Lane 7's MAC credit register has no room: in the session 16.7 ps of setup at
 SS stood against -5.8 ps of hold, and the fastest hold cell costs more setup than that.
+
+``make handoff`` then ran on top-22-touch and lane-9 after both levels' whole sign-off runs (3
+minutes 3 seconds): for each level GDS, LEF, Liberty at slow, typical and fast, the netlist,
+SPEF at SS, TT and FF, and the SDC of each mode with the common file, twelve views a level,
+none committed.

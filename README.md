@@ -93,8 +93,8 @@ first ECO stage) moves short paths' hold by up to 90 ps (one scan net); the seco
 the other wires. The port skew step can move into the flow's clock balance on the global
 routes, where both corners are loaded. The global router put top-20's trunk mostly on M2 (437
 mm against 275 mm on M4 and 110 mm on M6); this OpenROAD's global router has no layer range for
-chosen nets. `make handoff` ran once on top-22 and lane-9 (2 minutes 25 seconds), not yet on
-the final database; `make signoff` has not run end to end from a fresh checkout, and release
+chosen nets. `make handoff` ran on top-22 and lane-9 (2 minutes 25 seconds) and on the final
+database, top-22-touch, with lane-9 (3 minutes 3 seconds, twelve views a level); `make signoff` has not run end to end from a fresh checkout, and release
 1.0 is not made. The Specification's Budgets section gives top-22's figures at the top's ports
 and the lane pins (`make port-slack`), not yet the final database's.
 
