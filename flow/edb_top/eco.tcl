@@ -24,6 +24,19 @@ foreach corner $::env(CORNERS) {
 # checks at the lanes' inputs only, as those pins are their capture clock.
 set_clock_uncertainty -setup $::env(EDB_LANE_PIN_SETUP_UNCERTAINTY) [get_pins u_lane*/core_clk]
 set_clock_uncertainty -hold $::env(EDB_LANE_PIN_HOLD_UNCERTAINTY) [get_pins u_lane*/core_clk]
+
+# Hold margin at the core clock's inputs, in this flow only, where EDB_ECO_INPUT_HOLD_EXTRA is
+# set (ps). Their budgets count from a reference register near the mean clock arrival. With
+# several corners loaded, the constraints take the one nearest the mean at all corners at once,
+# while sign-off, one corner a run, takes the nearest at each, and in shift mode the mean of
+# the scan clock's registers: on top-22-touch, mac_credit[7] into lane 7's credit register read
+# -5.8 ps of hold in the ECO's session, -13.3 ps at FF in sign-off's functional mode and -19.7
+# ps in shift mode. The inputs' hold is checked here that much earlier.
+if {[info exists ::env(EDB_ECO_INPUT_HOLD_EXTRA)]} {
+  set extra [expr {-1.0 * $::env(EDB_ECO_INPUT_HOLD_EXTRA)}]
+  set_input_delay {*}$core -min $extra $cell_inputs
+  set_input_delay {*}$core -min $extra [get_ports {mac_credit[*] core_rst_n}]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -53,7 +66,15 @@ edb_port_skew_mend core_clk $::env(EDB_PORT_SKEW_THRESHOLD) $::env(EDB_PORT_SKEW
 # Slew with a margin: on top-22, sign-off at SS read 19 pins over the Liberty limit of 320 ps,
 # the worst at 353.5 ps, where this session's repair had found 9
 repair_design -slew_margin $::env(EDB_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
+# Where EDB_ECO_SKIP_BUFFERING is 1, the setup repair sizes cells and adds no buffer: on
+# top-22-touch2's database it stopped with RSZ-0074 (the global route of net _12894_ from
+# _27490_/Y reached 1 of its 3 pins), where the pass before had only warned (RSZ-0075)
+set buffering {}
+if {[info exists ::env(EDB_ECO_SKIP_BUFFERING)] && $::env(EDB_ECO_SKIP_BUFFERING)} {
+  set buffering -skip_buffering
+}
+repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap \
+  {*}$buffering -verbose
 
 # Hold at the endpoints' own pins (flow/edb_top/hold_endpoint.tcl), keeping each endpoint's setup
 # at the setup margin. Run top-22-eco2 used the resizer's hold repair here, whose cells at shared
@@ -74,6 +95,30 @@ report_worst_slack -min
 # hold through each changed cell at 2 ps or more, then hold, keeping setup at 5 ps or more
 edb_trim max $::env(EDB_ECO_TRIM_TARGET) 2 8
 edb_trim min $::env(EDB_ECO_TRIM_TARGET) 5 8
+
+# The credit registers' clock, fed again over repeaters from the tree's leaves where
+# EDB_ECO_CREDIT_FEED is 1 (flow/edb_top/credit_feed.tcl). The plan comes first, on the
+# extracted parasitics; then the endpoints that each changed register launches get hold cells
+# for its predicted drop at FF on top of the margin, while the session still times its clock
+# on extracted wires; the feeds are built last. A register stays within 38 ps of the port
+# registers' mean at either corner, 6.45 ps inside the limit, for the prediction's error.
+if {[info exists ::env(EDB_ECO_CREDIT_FEED)] && $::env(EDB_ECO_CREDIT_FEED)} {
+  source $::env(EDB_TOP_DIR)/credit_feed.tcl
+  set plans [edb_credit_feed_plan $::env(EDB_SIDE_CLOCK_REPEAT) $::env(EDB_CLOCK_DELAY_BUFFER) 5 8 38]
+  if {[info exists ::env(EDB_HOLD_CELLS)]} {
+    unset_dont_use $::env(EDB_HOLD_CELLS)
+  }
+  dict for {lane plan} $plans {
+    set drop [expr {-[lindex $plan 5]}]
+    set clock_pin [get_pins "u_arbiter.g_lane\\\[$lane\\\].u_credit.mac_return\$_DFF_P_/CLK"]
+    edb_hold_endpoints "feed$lane" [expr {$::env(EDB_ECO_HOLD_MARGIN) + $drop}] \
+      $::env(EDB_ECO_SETUP_MARGIN) $::env(EDB_HOLD_CELLS) 2 $clock_pin
+  }
+  if {[info exists ::env(EDB_HOLD_CELLS)]} {
+    set_dont_use $::env(EDB_HOLD_CELLS)
+  }
+  edb_credit_feed_apply $plans $::env(EDB_SIDE_CLOCK_REPEATER) $::env(EDB_CLOCK_DELAY_BUFFER)
+}
 
 # A resized cell that the strip's script fixed in place (the trunk's repeaters) is freed, so that
 # legalisation can move it; on top-22 two upsized trunk repeaters stood too close to each other

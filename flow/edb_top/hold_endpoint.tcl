@@ -15,9 +15,14 @@
 # `most` cells. An endpoint whose setup allows no cell is left as it stands, and counted, for the
 # master swaps that follow (flow/edb_top/trim.tcl). Slack figures use edb_trim_slack from
 # trim.tcl, which the caller sources first.
-proc edb_hold_endpoints {prefix margin keep cells {most 2}} {
+# With `from`, only the endpoints of paths from those pins are taken.
+proc edb_hold_endpoints {prefix margin keep cells {most 2} {from {}}} {
   set ends {}
-  foreach end [sta::find_timing_paths -path_delay min -slack_max [expr {$margin * 1e-12}] \
+  set only {}
+  if {[llength $from]} {
+    set only [list -from $from]
+  }
+  foreach end [sta::find_timing_paths {*}$only -path_delay min -slack_max [expr {$margin * 1e-12}] \
                  -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [get_property $end endpoint]
   }

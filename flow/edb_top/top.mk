@@ -170,6 +170,8 @@ top-route: $(TOP_BUILD)/route.done
 
 # Top timing ECO on the routed database (its settings and rules are in flow/edb_top/eco.mk)
 include flow/edb_top/eco.mk
+include flow/edb_top/touch2.mk
+include flow/edb_top/touch3.mk
 top-final: $(TOP_FINAL_DONE)
 .PHONY: top-final
 
