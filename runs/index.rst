@@ -438,3 +438,25 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 0 after detailed routing (39 minutes); deck passes
      - 1 port skew delay buffer, 16 slew buffers, 36 resized cells, 144 hold cells at endpoints
      - :doc:`top_eco22`
+   * - top-22-touch2
+     - edb_top
+     - 8eb268f
+     - ``make top-touch2`` on top-22-touch, routed, sign-off in part (lock, slack, clocks, electrical); not the final database
+     - setup met at every corner (sign-off)
+     - not read
+     - -15.3 (sign-off, SS shift, cell_valid into inject_mask), -19.6 (sign-off, FF shift, mac_credit[7])
+     - not read
+     - 0 after detailed routing (32 minutes); drc not run
+     - 1 port skew delay buffer, 6 slew buffers, 11 hold cells
+     - :doc:`top_eco22`
+   * - top-22-touch3
+     - edb_top
+     - 8eb268f
+     - ``make top-touch3`` on top-22-touch2 (credit registers fed over new repeated chains), routed, sign-off in part (lock, slack, clocks, electrical pass but slack); not the final database
+     - setup met at every corner (sign-off)
+     - not read
+     - -48.2 (sign-off, SS func, lane 2's credit register), -55.6 (SS shift), -11.5 (FF shift)
+     - not read
+     - 0 after detailed routing (32 minutes); drc not run
+     - 34 feed repeaters, 22 feed delay buffers, 7 hold cells and 3 master swaps
+     - :doc:`top_eco22`

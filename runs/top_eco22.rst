@@ -333,3 +333,127 @@ SS stood against -5.8 ps of hold, and the fastest hold cell costs more setup tha
 minutes 3 seconds): for each level GDS, LEF, Liberty at slow, typical and fast, the netlist,
 SPEF at SS, TT and FF, and the SDC of each mode with the common file, twelve views a level,
 none committed.
+
+Top-22-touch2: a third pass of the small ECO
+--------------------------------------------
+
+``make top-touch2`` (commit 8eb268f's rules, flow/edb_top/touch2.mk) runs the second stage's
+script again on top-22-touch's routed database and extraction. Its session: port skew, one delay
+buffer on ``clkbuf_leaf_20_core_clk_regs`` (5 port registers, 37.2 ps from the mean at FF,
+predicted 35.0 ps); slew repair, 7 violations, 6 buffers; setup repair on 8 endpoints; hold, 12
+endpoints under 10 ps, 11 brought to the margin (among them the scan input of
+``u_arbiter.g_port[3].u_bucket.level[21]``, -20.5 to +17.5 ps with an HB2xp67), lane 7's credit
+register again with no room in setup (-5.8 ps). 30 cells new or resized (no old cell moved), 57
+nets on them and 445 nets of neighbouring cells, 484 in all, routed again: 3,820, 411, 249, 67,
+31, 17, 8, 8 and 0 violations, 32 minutes on 14 threads (peak 31.8 GB). The setup repair warned
+RSZ-0075 three times (makeBufferedNet failed for driver ``_27490_/Y``).
+
+Sign-off, in part (``signoff run signoff/edb_top.toml --only lock,slack,clocks,electrical --out
+build/signoff-touch2 -j 8``, with the configuration's database paths pointed at touch2 for the
+run and back afterwards): lock, electrical (13 of 13) and clocks (13 of 13) pass; slack open on
+hold only, setup passing at every corner in both modes:
+
+=========  ===========================  ===========================  ============================
+Mode       SS                           TT                           FF
+=========  ===========================  ===========================  ============================
+func       -8.1 ps, 5 endpoints         -4.0 ps, 3 endpoints         -12.7 ps, 5 endpoints
+           (``cell_valid`` into         (``mac_credit[7]``)          (``mac_credit[7]``)
+           ``u_active.inject_mask[7]``)
+shift      -15.3 ps, 21 endpoints       -10.3 ps, 5 endpoints        -19.6 ps, 9 endpoints
+=========  ===========================  ===========================  ============================
+
+The scan input that top-22-touch missed at SS closed. The new misses at SS are the cell bus
+inputs into ``u_active.inject_mask``, which the session read at or over the margin: their budget
+counts from a reference register that the session, with three corners loaded, picks nearest the
+mean at all corners at once, while sign-off picks it at each corner, and in shift mode from the
+scan clock's registers. At FF the credit registers stay as before. Not the final database; the
+whole sign-off was not run on it.
+
+Top-22-touch3: the credit registers' clock
+------------------------------------------
+
+Cause. A probe of top-22-touch's extraction, one corner a session as sign-off times, read the
+clock path of each lane's credit register: from its leaf of the tree (lane 7:
+``clkbuf_leaf_0_core_clk`` at x = 607 um) over ``max_length6710`` and ``wire6708`` (two
+long-wire buffers that the repair added, at x = 609 and 691 um) to the lane's delay buffers and
+pin buffer at x = 833 um, then down the lane's side over five repeaters. The two long wires
+(about 100 and 145 um) give the same delay at both corners: ``edb_lane_clkdelay_7_0`` read 80.1
+ps at SS late and 60.5 ps at FF late with a load of 0.7 fF, against about 26 and 15 ps for the
+same cell at the end of a short wire. So against the reference register, whose path is cells,
+lane 7's credit register came about 30 ps early at SS and about 7 ps late at FF. With the
+constraints' 5% derates on both clock paths and no common path credited between an input's
+reference register and the capture register, ``mac_credit[7]`` had a window of 69 ps (hold at
+FF, early) to 149 ps (setup at SS, late) for its path, and a delay cell costs 2.2 to 2.3 times
+as much at SS late as it gains at FF early: no cell fits, and removing a clock delay buffer
+costs 1.6 times. Lanes 0, 5 and 6 sit at the far ends of their leaves' wires too.
+
+Change (flow/edb_top/credit_feed.tcl, ``make top-touch3``, commit 8eb268f). Each credit
+register's side chain is fed from the tap net of its leaf over a new chain of BUFx4 repeaters,
+one every 30 um at most (the side chains' spacing), with delay buffers ahead of the chain's first
+old repeater until the slow corner's arrival is back within 5 ps of where it was. The arrivals
+are predicted from the extracted session before any edit: 1.233 ps/um at SS and 0.710 at FF for
+a repeated chain (the side chains' own stages), 25.8 and 14.8 ps for a delay buffer. A lane is
+changed where the FF arrival falls by 8 ps or more and the register stays within 38 ps of the
+port registers' mean at both corners (the limit is 44.45 ps). The endpoints that a changed
+register launches get hold cells first for the predicted drop (none was under the margin plus the
+drop; lane 7's worst, into ``u_arbiter.g_port[6].u_bucket.level[20]``, had 207.9 ps at FF). The
+same pass checks the core clock's inputs for hold 14 ps earlier (``EDB_ECO_INPUT_HOLD_EXTRA``),
+the gap between the session's reference register and sign-off's on ``mac_credit[7]`` in shift
+mode (-5.8 ps in the session, -19.7 ps at sign-off). A first try stopped in the setup repair with
+RSZ-0074 (the global route of net ``_12894_`` from ``_27490_/Y`` reached 1 of its 3 pins, the
+driver that touch2 had warned on); the pass's setup repair now only sizes cells
+(``EDB_ECO_SKIP_BUFFERING``).
+
+The plan, as the session printed it:
+
+====  =============  =========  ==========  ======  ===========  ===========  =====================
+Lane  Leaf           Length um  Repeaters   Delay   SS change    FF change    Deviation SS, FF
+                                            bufs    (predicted)  (predicted)  (predicted)
+====  =============  =========  ==========  ======  ===========  ===========  =====================
+0     leaf_2         186        7           3       +22.6        -12.6        -5.6, -33.7
+1     leaf_2         76         3           6       -1.1         -11.5        -6.7, -34.6
+2     leaf_1         195        7           2       +20.8        -11.1        +4.4, -30.0
+3     leaf_1         84         3           6       +9.1         -6.3         left as it is
+4     leaf_1         32         2           9       +19.1        -1.4         left as it is
+5     leaf_1         143        5           5       +21.8        -14.2        +10.8, -26.1
+6     leaf_0         114        4           6       +14.6        -14.9        +2.8, -23.4
+7     leaf_0         225        8           0       -4.7         -32.9        -22.2, -37.5
+====  =============  =========  ==========  ======  ===========  ===========  =====================
+
+Lanes 0 and 5 took one delay buffer more than the nearest match at SS, to stay inside 38 ps at
+FF. The session's hold repair, with the inputs' extra 14 ps: 13 endpoints under 10 ps, 7 brought
+to the margin, 1 short of it, 5 with no room in setup (credit registers); master swaps then moved
+lanes 5, 6 and 0's credit inputs (``input1061`` and others, BUFx2 to HB1xp67). 69 cells new,
+resized or moved (1 old cell moved), 84 nets on them; the wires of 220 nets cleared (211 of them
+nets of neighbouring cells; the new nets had none) and those of the six pin buffers' old nets,
+all routed again.
+
+Routing: 1,603, 225, 110, 19, 19, 1, 1 and 0 violations, 32 minutes on 14 threads (peak 32.0 GB).
+
+Sign-off, in part (``--only lock,slack,clocks,electrical --out build/signoff-touch3 -j 14``, the
+configuration's database paths pointed at touch3 for the run and back afterwards): lock,
+electrical (13 of 13) and clocks (13 of 13, port register skew within the limit with the new
+feeds) pass; slack open on hold only, setup passing everywhere. The FF misses closed but for
+lanes 2 and 0 (-4.7 ps func, -11.5 ps shift), while the feeds came out later at SS than
+predicted (lane 2's register +58 ps against +20.8 ps: its new stages read 38 to 44 ps each at SS
+against the 34.5 ps predicted, their routed wires longer than the straight route), so hold at
+SS now misses on the credit registers: func -48.2 ps (lane 2), -40.9 (lane 0), -26.4 (lane 5),
+-21.8 (lane 1), -20.2 (lane 7); shift -55.6 ps at SS on 19 endpoints, -26.4 ps at TT. Their
+setup at SS rose to 46 to 73 ps (session). Not the final database.
+
+A fifth pass (flow/edb_top/touch4.mk, ``make top-touch4``, written after this result) takes
+delay buffers out of each register's chain to balance setup against hold at SS, within 38 ps of
+the port registers' mean, and leaves the rest to the hold repair at the data pins, with the
+inputs checked 22 ps earlier (sign-off's shift-mode hold at SS read 7.6 ps under the session's
+figure with 14 ps on every lane). A probe of its plan on top-22-touch3's extraction: one buffer
+out on lanes 0, 2, 5, 6 and 7 (the FF deviation limits the rest), leaving setup and hold at SS of
+48.2 and -20.7 ps (lane 0), 46.3 and -29.6 (lane 1), 49.4 and -30.5 (lane 2), 20.6 and -2.2
+(lane 3), 23.4 and -5.0 (lane 4), 24.9 and -8.7 (lane 5), 10.5 and +16.3 (lane 6), 24.3 and -2.4
+(lane 7), for the hold repair to spend. The pass was started and stopped within a minute to
+end the session, and has not run.
+
+Decision. Top-22-touch stays the final database: top-22-touch2 and top-22-touch3 were signed off
+in part only, and top-22-touch3's hold at SS is worse than top-22-touch's. The stamps of the
+earlier ECO stages were brought up to date by hand after each edit of flow/edb_top/eco.tcl,
+flow/edb_top/hold_endpoint.tcl and flow/edb_top/credit_feed.tcl this session, since each new
+step runs only where its own setting is given and the earlier stages give none.

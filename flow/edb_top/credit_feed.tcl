@@ -223,3 +223,92 @@ proc edb_credit_feed_apply {plans master delay_master} {
   puts "Credit feed: $changed lanes fed again"
   return $changed
 }
+
+# A pin's worst slack at one corner, in ps
+proc edb_feed_corner_slack {pin kind corner} {
+  set worst 1e30
+  foreach end [sta::find_timing_paths -to $pin -path_delay $kind -corner $corner -group_path_count 1 \
+                 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+# Balance each credit register's clock at SS, on a routed database whose extraction includes the
+# new feeds. Top-22-touch3's feeds came out later at SS than predicted (lane 2: +58 ps against
+# +20.8), since their wires were longer than the straight route: setup at SS rose to 46 to 73 ps
+# and hold at SS fell to -21 to -48 ps. At one corner a clock delay buffer moves setup and hold
+# by the same amount the other way, so for each lane the step takes out as many delay buffers on
+# the register's own chain (edb_credit_feeddelay_N_* and edb_side_clkdelay_N_*) as brings the
+# lesser of setup less `setup_margin` and hold less `hold_margin`, at SS, to its largest, while
+# the register stays within `guard` ps of the port registers' mean at both corners. Taking one
+# out moves FF hold up as well. The hold repair that follows fills the rest at the data pin.
+proc edb_credit_balance {setup_margin hold_margin guard} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  lassign [edb_port_skew_means core_clk] mean_s mean_f
+  set removed 0
+  for {set lane 0} {[$block findInst "u_lane$lane"] ne "NULL"} {incr lane} {
+    set register "u_arbiter.g_lane\\\[$lane\\\].u_credit.mac_return\$_DFF_P_"
+    set data [get_pins "$register/D"]
+    set clock_pin [get_pins "$register/CLK"]
+    if {[llength $data] != 1 || [llength $clock_pin] != 1} {
+      error "Credit balance: no credit register for lane $lane"
+    }
+    # The delay buffers on the register's own chain, up to the lane's pin buffer or the leaf
+    set chain {}
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    for {set step 0} {$step < 40} {incr step} {
+      set driver [edb_feed_driver $iterm]
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+      set name [$driver getName]
+      if {[string match clkbuf_* $name] || [string match edb_lane_clkbuf_* $name]} break
+      if {[string match "edb_credit_feeddelay_${lane}_*" $name] || [string match "edb_side_clkdelay_${lane}_*" $name]} {
+        lappend chain $driver
+      }
+      set iterm [$driver findITerm A]
+    }
+    set setup [edb_feed_corner_slack $data max slow]
+    set hold [edb_feed_corner_slack $data min slow]
+    lassign [edb_corner_arrivals $clock_pin] reg_s reg_f
+    if {![llength $chain]} {
+      puts [format "Credit balance: lane %d, setup %.1f ps and hold %.1f ps at SS, no delay buffer on its chain" $lane $setup $hold]
+      continue
+    }
+    set step_s 0.0
+    set step_f 0.0
+    foreach inst $chain {
+      lassign [edb_feed_times "[$inst getName]/A"] as af
+      lassign [edb_feed_times "[$inst getName]/Y"] bs bf
+      set step_s [expr {$step_s + ($bs - $as) / [llength $chain]}]
+      set step_f [expr {$step_f + ($bf - $af) / [llength $chain]}]
+    }
+    set best 0
+    set best_value [expr {min($setup - $setup_margin, $hold - $hold_margin)}]
+    for {set k 1} {$k <= [llength $chain]} {incr k} {
+      set value [expr {min($setup - $k * $step_s - $setup_margin, $hold + $k * $step_s - $hold_margin)}]
+      set dev_s [expr {$reg_s - $k * $step_s - $mean_s}]
+      set dev_f [expr {$reg_f - $k * $step_f - $mean_f}]
+      if {abs($dev_s) > $guard || abs($dev_f) > $guard} break
+      if {$value > $best_value} {
+        set best $k
+        set best_value $value
+      }
+    }
+    puts [format "Credit balance: lane %d, setup %.1f ps and hold %.1f ps at SS, %d delay buffers of %.1f ps at SS and %.1f at FF on its chain; %d taken out, predicted setup %.1f and hold %.1f, deviation from the mean %+.1f ps at SS and %+.1f at FF" \
+      $lane $setup $hold [llength $chain] $step_s $step_f $best [expr {$setup - $best * $step_s}] \
+      [expr {$hold + $best * $step_s}] [expr {$reg_s - $best * $step_s - $mean_s}] [expr {$reg_f - $best * $step_f - $mean_f}]]
+    foreach inst [lrange $chain 0 [expr {$best - 1}]] {
+      # The net that feeds the buffer takes its load, and its old wire is cleared to be routed again
+      set feed [[$inst findITerm A] getNet]
+      edb_remove_buffer $inst
+      set wire [$feed getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr removed
+    }
+  }
+  puts "Credit balance: $removed delay buffers taken out"
+  return $removed
+}

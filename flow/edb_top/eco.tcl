@@ -76,6 +76,15 @@ if {[info exists ::env(EDB_ECO_SKIP_BUFFERING)] && $::env(EDB_ECO_SKIP_BUFFERING
 repair_timing -setup -setup_margin $::env(EDB_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap \
   {*}$buffering -verbose
 
+# Where EDB_ECO_CREDIT_BALANCE is 1, each credit register's clock is balanced at SS first by
+# taking delay buffers out of its own chain (flow/edb_top/credit_feed.tcl), for a database whose
+# extraction includes the feeds that an earlier pass built; the hold repair below then works at
+# the register's data pin as at any other.
+if {[info exists ::env(EDB_ECO_CREDIT_BALANCE)] && $::env(EDB_ECO_CREDIT_BALANCE)} {
+  source $::env(EDB_TOP_DIR)/credit_feed.tcl
+  edb_credit_balance $::env(EDB_ECO_SETUP_MARGIN) 3 38
+}
+
 # Hold at the endpoints' own pins (flow/edb_top/hold_endpoint.tcl), keeping each endpoint's setup
 # at the setup margin. Run top-22-eco2 used the resizer's hold repair here, whose cells at shared
 # drivers cost setup once routed (-95.8 ps on 111 endpoints at sign-off).

@@ -172,6 +172,7 @@ top-route: $(TOP_BUILD)/route.done
 include flow/edb_top/eco.mk
 include flow/edb_top/touch2.mk
 include flow/edb_top/touch3.mk
+include flow/edb_top/touch4.mk
 top-final: $(TOP_FINAL_DONE)
 .PHONY: top-final
 

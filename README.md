@@ -83,20 +83,17 @@ listed in `runs/index.rst`.
 | Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5; run again at bc79386, passes |
 | Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 chains on top-22-touch's routed netlist, the lane's netlist in each lane | `make scan-sim`, top-22-touch and lane-9, 08acada |
 
-Open items, in the order the next pass takes them. Hold on the final database: a third pass of
-`make top-touch` style on top-22-touch would take the few endpoints that its own rerouting of
-neighbouring nets moved (the session read them at the margin); it was not run, for lack of
-session time. Lane 7's MAC credit register: in the session, 16.7 ps of setup at SS stood
-against -5.8 ps of hold, and the fastest hold cell costs more setup than that, so the budget
-split of `mac_credit` or the credit registers' clock must change. Routing every net again (the
-first ECO stage) moves short paths' hold by up to 90 ps (one scan net); the second stage keeps
-the other wires. The port skew step can move into the flow's clock balance on the global
-routes, where both corners are loaded. The global router put top-20's trunk mostly on M2 (437
-mm against 275 mm on M4 and 110 mm on M6); this OpenROAD's global router has no layer range for
-chosen nets. `make handoff` ran on top-22 and lane-9 (2 minutes 25 seconds) and on the final
-database, top-22-touch, with lane-9 (3 minutes 3 seconds, twelve views a level); `make signoff` has not run end to end from a fresh checkout, and release
-1.0 is not made. The Specification's Budgets section gives top-22's figures at the top's ports
-and the lane pins (`make port-slack`), not yet the final database's.
+Open items, in the order the next pass takes them. Hold on the final database, top-22-touch.
+Two more passes ran and were signed off in part only (runs/top_eco22.rst): top-22-touch2
+(`make top-touch2`) closed the scan input at SS, and left the cell bus inputs at -15.3 ps at SS
+in shift mode and `mac_credit[7]` at -19.6 ps at FF; top-22-touch3 (`make top-touch3`) fed each
+credit register's clock over a new repeated chain from its leaf, since the long wire ahead of the
+lanes' pin buffers gave those registers more delay at FF than at SS against the reference
+register and left no window for a delay cell. FF then closed but for lanes 2 and 0, and the
+feeds came out later at SS than predicted, so the credit registers miss hold at SS (-55.6 ps in
+shift mode). A fifth pass (`make top-touch4`) that balances each register's chain at SS and
+repairs the rest at the data pins is written and has not run. `make signoff` from a fresh
+checkout and release 1.0 wait on it.
 
 ## Layout of the repository
 
