@@ -460,3 +460,14 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 0 after detailed routing (32 minutes); drc not run
      - 34 feed repeaters, 22 feed delay buffers, 7 hold cells and 3 master swaps
      - :doc:`top_eco22`
+   * - top-22-touch4
+     - edb_top
+     - cd91882
+     - ``make top-touch4`` on top-22-touch3 (delay buffers out of the credit registers' chains, hold at the data pins with the inputs checked 22 ps earlier), routed, sign-off in part (lock, electrical, clocks pass; slack open); not the final database
+     - -3.1 (sign-off, SS func, cell_bytes[0] into the landing register's bus_bytes[0])
+     - not read
+     - -3.0 (sign-off, SS func, lane 1's credit register), -7.5 (SS shift), -0.8 (FF shift, into u_active.port_lanes[46])
+     - not read
+     - 0 after detailed routing (57 minutes); drc not run
+     - 5 feed delay buffers out, 35 hold endpoints (39 cells tried), 8 master swaps
+     - :doc:`top_eco22`

@@ -450,7 +450,53 @@ out on lanes 0, 2, 5, 6 and 7 (the FF deviation limits the rest), leaving setup 
 48.2 and -20.7 ps (lane 0), 46.3 and -29.6 (lane 1), 49.4 and -30.5 (lane 2), 20.6 and -2.2
 (lane 3), 23.4 and -5.0 (lane 4), 24.9 and -8.7 (lane 5), 10.5 and +16.3 (lane 6), 24.3 and -2.4
 (lane 7), for the hold repair to spend. The pass was started and stopped within a minute to
-end the session, and has not run.
+end the session, and ran in the next one.
+
+Top-22-touch4
+-------------
+
+Run ``make top-touch4`` on top-22-touch3 (flow/edb_top/touch4.mk and flow/edb_top/credit_feed.tcl,
+commit cd91882). The session's balance, with the inputs checked 22 ps earlier:
+
+====  ==================  ===============  =====  ==========================  ==============
+Lane  Setup, hold at SS   Delay buffers    Out    Predicted setup, hold (SS)  Deviation SS,
+      (ps)                (SS, FF ps each)                                    FF (predicted)
+====  ==================  ===============  =====  ==========================  ==============
+0     72.8, -48.7         4 (25.8, 14.8)   1      47.0, -22.9                 +8.1, -27.5
+1     46.3, -29.6         8 (25.2, 14.5)   0      46.3, -29.6                 +12.3, -24.5
+2     72.1, -56.0         4 (25.7, 14.7)   1      46.5, -30.4                 +13.0, -27.4
+3     20.6, -2.2          2 (25.1, 14.5)   0      20.6, -2.2                  -13.4, -28.0
+4     23.4, -5.0          2 (25.1, 14.5)   0      23.4, -5.0                  -11.8, -27.5
+5     47.7, -34.2         7 (25.1, 14.5)   1      22.6, -9.1                  -0.3, -33.3
+6     33.3, -9.2          8 (24.9, 14.4)   1      8.4, +15.6                  -15.2, -34.3
+7     47.1, -28.0         2 (25.0, 14.4)   1      22.2, -3.1                  -11.4, -33.8
+====  ==================  ===============  =====  ==========================  ==============
+
+Lane 1 kept its buffers: one out would have taken it to -39.0 ps at FF, past the 38 ps guard.
+The hold repair then took 35 endpoints under 10 ps: 27 to the margin, 3 short of it, 5 with no
+room in setup (39 cells tried), and 8 master swaps followed; in the session lane 1's credit
+register still read -6.9 ps and lane 2's -1.6 ps of hold. 39 cells new, resized or moved (no
+old cell moved), 77 nets on them; the wires of 655 nets cleared (648 nets of neighbouring cells).
+Routing: 4,442, 762, 583, 262, 217, 100, 14, 8, 8 and 0 violations, 57 minutes on 14 threads
+(peak 32.4 GB; a probe ran beside it for a quarter of an hour).
+
+Sign-off, in part (``--only lock,slack,clocks,electrical --out build/signoff-touch4 -j 14``,
+the configuration pointed at touch4 for the run and back afterwards): lock, electrical (13 of 13)
+and clocks (13 of 13) pass; slack misses by a few ps on four items: setup in func at SS -3.1 ps
+(``cell_bytes[0]`` into ``u_landing.bus_bytes[0]``, one endpoint, where the session had put an
+HB2xp67 with 14.4 ps of setup left), hold in func at SS -3.0 ps (``mac_credit[1]`` into lane 1's
+credit register), in shift at SS -7.5 ps (2 endpoints, lane 1's credit register worst) and in
+shift at FF -0.8 ps (``u_shadow.g_port[5].port_map[4]`` into ``u_active.port_lanes[46]``, 2
+endpoints). Every other setup and hold check passes at SS, TT and FF.
+
+A buffer's L and SL masters share outline and pins, so swapping them moves a register's clock
+on unchanged wires, about 7 ps at SS a step, finer than a delay buffer or a hold cell. The sixth
+pass (flow/edb_top/touch5.mk, ``make top-touch5``) does this on each credit register's own chain
+(flow/edb_top/credit_swap.tcl), before the hold repair, and keeps the wires of the buffers it
+swaps (``EDB_ECO_SWAP_IN_PLACE``), since routing them again would move their delay by more than
+a step. A probe of the swaps on top-22-touch3's extraction (lane 0,
+-48.7 ps of hold at SS) moved its hold by 7.4, 7.3, 7.2, 7.0, 6.8, 6.7 and 2.1 ps in seven swaps,
+setup falling by about the same, until the 40 ps guard at FF stopped it.
 
 Decision. Top-22-touch stays the final database: top-22-touch2 and top-22-touch3 were signed off
 in part only, and top-22-touch3's hold at SS is worse than top-22-touch's. The stamps of the

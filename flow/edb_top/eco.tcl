@@ -85,6 +85,19 @@ if {[info exists ::env(EDB_ECO_CREDIT_BALANCE)] && $::env(EDB_ECO_CREDIT_BALANCE
   edb_credit_balance $::env(EDB_ECO_SETUP_MARGIN) 3 38
 }
 
+# Where EDB_ECO_CREDIT_SWAP is 1, each credit register's clock is moved first by
+# threshold-voltage swaps on the buffers that clock it alone (flow/edb_top/credit_swap.tcl):
+# hold at the data pin to 3 ps with its setup kept at 3 ps and the launched paths' at 3 ps, the
+# register within 40 ps of the port registers' mean at SS and FF (the limit is 44.45 ps). A swap
+# leaves every wire, so the session times it on the extraction of the routed database, and it
+# lengthens no data path: in top-22-touch5's first run, after the hold cells and the master swaps
+# at lane 1's data pin, its setup and hold at SS summed to 6.8 ps against 12.6 ps before them.
+if {[info exists ::env(EDB_ECO_CREDIT_SWAP)] && $::env(EDB_ECO_CREDIT_SWAP)} {
+  source $::env(EDB_TOP_DIR)/credit_feed.tcl
+  source $::env(EDB_TOP_DIR)/credit_swap.tcl
+  edb_credit_clock_swap 3 3 3 40
+}
+
 # Hold at the endpoints' own pins (flow/edb_top/hold_endpoint.tcl), keeping each endpoint's setup
 # at the setup margin. Run top-22-eco2 used the resizer's hold repair here, whose cells at shared
 # drivers cost setup once routed (-95.8 ps on 111 endpoints at sign-off).
@@ -168,12 +181,55 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# A master's outline and pin shapes, to tell a swap that keeps every wire valid
+proc edb_eco_pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    lappend shapes [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [expr {$layer eq "NULL" ? "" : [$layer getName]}] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Where EDB_ECO_SWAP_IN_PLACE is 1, a buffer of a credit register's chain that the credit swap
+# changed (flow/edb_top/credit_swap.tcl), in its place and to a master of the same outline and
+# pin shapes, keeps the wires on its nets, and so does its extraction: routing its nets again
+# would move their delay by more than the swap's few ps. The first run of top-22-touch5 kept the
+# wires of every such swap, the resizer's and the master swaps' too, and routing stopped with
+# DRT-1231 (no access point on a scan flop's SE pin in the centre logic); the other swaps are
+# routed again with their neighbours, as before.
+set swap_in_place [expr {[info exists ::env(EDB_ECO_SWAP_IN_PLACE)] && $::env(EDB_ECO_SWAP_IN_PLACE)}]
+set in_place {}
+if {$swap_in_place} {
+  if {![info exists ::edb_credit_swapped]} {
+    set ::edb_credit_swapped {}
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lsearch -exact $::edb_credit_swapped $name] < 0} continue
+    lassign [dict get $before $name] master location
+    set now [[$inst getMaster] getName]
+    if {$master eq $now || $location ne [$inst getLocation]} continue
+    if {[edb_eco_pin_shapes [$db findMaster $master]] eq [edb_eco_pin_shapes [$inst getMaster]]} {
+      dict set in_place $name 1
+    }
+  }
+  puts "ECO: [dict size $in_place] cells swapped in place keep the wires on their nets: [dict keys $in_place]"
+}
+
 # Count the cells that are new, resized or moved, and the nets on them
 set changed 0
 set moved 0
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $in_place $name]} continue
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
@@ -225,6 +281,7 @@ if {$::env(EDB_ECO_REROUTE) eq "all"} {
   set neighbours 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $in_place $name]} continue
     if {[dict exists $before $name] &&
         [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     set box [$inst getBBox]

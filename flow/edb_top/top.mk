@@ -173,6 +173,7 @@ include flow/edb_top/eco.mk
 include flow/edb_top/touch2.mk
 include flow/edb_top/touch3.mk
 include flow/edb_top/touch4.mk
+include flow/edb_top/touch5.mk
 top-final: $(TOP_FINAL_DONE)
 .PHONY: top-final
 
