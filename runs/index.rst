@@ -463,11 +463,22 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
    * - top-22-touch4
      - edb_top
      - cd91882
-     - ``make top-touch4`` on top-22-touch3 (delay buffers out of the credit registers' chains, hold at the data pins with the inputs checked 22 ps earlier), routed, sign-off in part (lock, electrical, clocks pass; slack open); not the final database
+     - ``make top-touch4`` on top-22-touch3 (delay buffers out of the credit registers' chains, hold at the data pins with the inputs checked 22 ps earlier), routed; the top's final database
      - -3.1 (sign-off, SS func, cell_bytes[0] into the landing register's bus_bytes[0])
      - not read
      - -3.0 (sign-off, SS func, lane 1's credit register), -7.5 (SS shift), -0.8 (FF shift, into u_active.port_lanes[46])
      - not read
      - 0 after detailed routing (57 minutes); drc not run
      - 5 feed delay buffers out, 35 hold endpoints (39 cells tried), 8 master swaps
+     - :doc:`top_eco22`
+   * - top-22-touch5
+     - edb_top
+     - bfa6db9 and the next
+     - ``make top-touch5`` on top-22-touch4 (threshold-voltage swaps on the credit registers' own clock chains), four tries, each stopped in the first iteration of detailed routing with DRT-1231 on one scan flop's SE pin; not completed
+     - not read
+     - not read
+     - session only: credit registers +2.5 to +10.6 at the data pins with the inputs checked 22 ps earlier
+     - not read
+     - stopped at 40% of the first iteration
+     - 10 buffer swaps, 6 hold cells, 2 resized cells (try 4)
      - :doc:`top_eco22`

@@ -452,6 +452,12 @@ out on lanes 0, 2, 5, 6 and 7 (the FF deviation limits the rest), leaving setup 
 (lane 7), for the hold repair to spend. The pass was started and stopped within a minute to
 end the session, and ran in the next one.
 
+Decision at the time. Top-22-touch stayed the final database: top-22-touch2 and top-22-touch3
+were signed off in part only, and top-22-touch3's hold at SS is worse than top-22-touch's. The stamps of the
+earlier ECO stages were brought up to date by hand after each edit of flow/edb_top/eco.tcl,
+flow/edb_top/hold_endpoint.tcl and flow/edb_top/credit_feed.tcl this session, since each new
+step runs only where its own setting is given and the earlier stages give none.
+
 Top-22-touch4
 -------------
 
@@ -498,8 +504,59 @@ a step. A probe of the swaps on top-22-touch3's extraction (lane 0,
 -48.7 ps of hold at SS) moved its hold by 7.4, 7.3, 7.2, 7.0, 6.8, 6.7 and 2.1 ps in seven swaps,
 setup falling by about the same, until the 40 ps guard at FF stopped it.
 
-Decision. Top-22-touch stays the final database: top-22-touch2 and top-22-touch3 were signed off
-in part only, and top-22-touch3's hold at SS is worse than top-22-touch's. The stamps of the
-earlier ECO stages were brought up to date by hand after each edit of flow/edb_top/eco.tcl,
-flow/edb_top/hold_endpoint.tcl and flow/edb_top/credit_feed.tcl this session, since each new
-step runs only where its own setting is given and the earlier stages give none.
+Top-22-touch5 (not completed)
+-----------------------------
+
+Run ``make top-touch5`` on top-22-touch4, four tries, each stopped in the first iteration of
+detailed routing (at 40% of it, about 25 minutes after the start) with the same line::
+
+  [ERROR DRT-1231] Pin u_arbiter.g_port\[6\].u_bucket.level\[10\]$_SDFF_PP0_/SE does not have access point
+
+Pin access itself had found access points for every pin (``#stdCellPinNoAp = 0``) each time.
+
+1. Swaps after the hold repair and the master swaps; every cell that kept its place and took a
+   master of the same outline and pins kept its wires (6 cells); the port skew step, at its 30 ps
+   threshold, put a delay buffer on lane 5's credit chain (hold -12.0 ps in the session). In the
+   session: lane 1's register -1.1 ps of hold and 7.9 ps of setup after a master swap at its
+   data pin, too little setup for a clock swap at the 5 ps margin; 5 swaps on lanes 2, 3 and 5.
+   21 cells changed, the wires of 284 nets cleared.
+2. Swaps first, before the hold repair, with setup kept at 3 ps; only the credit swap's buffers
+   keep their wires; the port skew step adds buffers only past 40 ps. The session's swaps, hold
+   and setup at each register's data pin with the inputs checked 22 ps earlier (ps):
+
+   ====  =====  ==============  ==============
+   Lane  Swaps  Before          After
+   ====  =====  ==============  ==============
+   0     2      -4.4, 28.2      6.8, 18.2
+   1     2      -11.3, 23.8     3.6, 10.8
+   2     1      -1.3, 10.1      3.4, 6.0
+   3     1      0.2, 11.5       2.5, 5.2
+   4     2      -1.0, 14.5      3.1, 3.3
+   5     1      -3.3, 16.5      3.3, 10.7
+   6     0      10.6, 10.6      10.6, 10.6
+   7     1      -2.7, 24.4      3.0, 19.3
+   ====  =====  ==============  ==============
+
+   Lanes 3 and 4 gained about 2 ps a swap against 6 ps of setup: their worst hold is at a
+   corner where the swap gains less. The hold repair then took 6 endpoints (cell bus inputs
+   whose paths the setup repair had sped up, and ``u_active.port_lanes[46]``). 12 cells new or
+   resized, the wires of 242 nets cleared.
+3. As 2, with the nets of neighbouring cells that have more than 8 pins kept (39 nets; the SE
+   pin's net, ``net6612``, has 57): the same stop.
+4. As 3, with one free site on either side of every new or resized cell (8 cells), and the
+   changed cells listed: none stood within 7 um of the flop (the nearest, the hold cell
+   ``eco_hold_end_314668`` at x = 434.1, y = 157.4 um, against the flop at 426.7, 158.8 um):
+   the same stop.
+
+The cause was not found. The flop's cell, nets and neighbours were not changed by any try, and
+top-22-touch4's own routing had reached the same pin without a stop. Not run further for lack of
+session time. The stage stays in the flow as written (flow/edb_top/touch5.mk says that it does
+not complete), and the settings that tries 1 to 4 added to flow/edb_top/eco.tcl run only where
+a stage gives them.
+
+Decision. Top-22-touch4 is the top's final database (flow/edb_top/top.mk, the sign-off
+configuration, the pin orders and every check that reads the final database): its hold and
+setup misses at sign-off are 7.5 ps or less on five endpoints, against top-22-touch's 20.5 ps
+on 35, and electrical and clocks pass on it. The stamps of the earlier ECO stages were brought
+up to date by hand after each edit of flow/edb_top/eco.tcl this session, since each new step
+runs only where its own setting is given and the earlier stages give none.

@@ -175,11 +175,45 @@ puts "ECO: [llength $locked] unchanged or same-size cells locked for legalisatio
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Where EDB_ECO_NEW_CELL_PAD is set, each new or resized cell that legalisation places keeps that
+# many free sites on either side, so that it abuts no cell whose pin access was chosen with its
+# old neighbours. Tried on top-22-touch5 against DRT-1231 on u_arbiter.g_port[6].u_bucket.level[10]'s
+# SE pin; no changed cell stood within 7 um of that flop and routing stopped there all the same,
+# so this was not the cause either (runs/top_eco22.rst). The changed cells are listed below.
+if {[info exists ::env(EDB_ECO_NEW_CELL_PAD)] && $::env(EDB_ECO_NEW_CELL_PAD) > 0} {
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    lappend padded $inst
+  }
+  set cells {}
+  set unnamed {}
+  foreach inst $padded {
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] == 1} {
+      lappend cells $cell
+    } else {
+      lappend unnamed [$inst getName]
+    }
+  }
+  if {[llength $cells]} {
+    set_placement_padding -left $::env(EDB_ECO_NEW_CELL_PAD) -right $::env(EDB_ECO_NEW_CELL_PAD) \
+      -instances $cells
+  }
+  puts "ECO: [llength $cells] new or resized cells keep $::env(EDB_ECO_NEW_CELL_PAD) free sites on either side; not found by name: $unnamed"
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  puts "ECO: changed [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+}
 
 # A master's outline and pin shapes, to tell a swap that keeps every wire valid
 proc edb_eco_pin_shapes {master} {
@@ -200,10 +234,9 @@ proc edb_eco_pin_shapes {master} {
 # Where EDB_ECO_SWAP_IN_PLACE is 1, a buffer of a credit register's chain that the credit swap
 # changed (flow/edb_top/credit_swap.tcl), in its place and to a master of the same outline and
 # pin shapes, keeps the wires on its nets, and so does its extraction: routing its nets again
-# would move their delay by more than the swap's few ps. The first run of top-22-touch5 kept the
-# wires of every such swap, the resizer's and the master swaps' too, and routing stopped with
-# DRT-1231 (no access point on a scan flop's SE pin in the centre logic); the other swaps are
-# routed again with their neighbours, as before.
+# would move their delay by more than the swap's few ps. Other swaps are routed again with their
+# neighbours, as before. (The first try of top-22-touch5 kept the wires of every same-shape swap;
+# it and the three tries after it stopped in routing with DRT-1231, see runs/top_eco22.rst.)
 set swap_in_place [expr {[info exists ::env(EDB_ECO_SWAP_IN_PLACE)] && $::env(EDB_ECO_SWAP_IN_PLACE)}]
 set in_place {}
 if {$swap_in_place} {
@@ -279,6 +312,16 @@ if {$::env(EDB_ECO_REROUTE) eq "all"} {
     dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
   }
   set neighbours 0
+  # Where EDB_ECO_NEIGHBOUR_PINS is set, a neighbour's net with more pins than that keeps its
+  # wires, so that a change near one pin of a long scan enable or reset net does not send all of
+  # its far pins to be reached again. Tried on top-22-touch5 against DRT-1231 on the SE pin of
+  # u_arbiter.g_port[6].u_bucket.level[10] (a net of 57 pins); routing stopped there all the same,
+  # so this was not the cause (runs/top_eco22.rst).
+  set neighbour_pins 0
+  if {[info exists ::env(EDB_ECO_NEIGHBOUR_PINS)]} {
+    set neighbour_pins $::env(EDB_ECO_NEIGHBOUR_PINS)
+  }
+  set kept {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $in_place $name]} continue
@@ -298,6 +341,10 @@ if {$::env(EDB_ECO_REROUTE) eq "all"} {
           foreach iterm [$other getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} continue
+            if {$neighbour_pins > 0 && [llength [$net getITerms]] > $neighbour_pins} {
+              dict set kept [$net getName] 1
+              continue
+            }
             dict set nets [$net getName] $net
             incr neighbours
           }
@@ -312,7 +359,7 @@ if {$::env(EDB_ECO_REROUTE) eq "all"} {
       incr cleared
     }
   }
-  puts "ECO: the wires of $cleared nets cleared ($neighbours nets of neighbouring cells among them)"
+  puts "ECO: the wires of $cleared nets cleared ($neighbours nets of neighbouring cells among them); [dict size $kept] neighbours' nets of more than $neighbour_pins pins kept"
 } else {
   error "ECO: EDB_ECO_REROUTE is all or changed, not $::env(EDB_ECO_REROUTE)"
 }

@@ -20,11 +20,13 @@ TOP_PLACE_ABSTRACT_FILES = $(TOP_PLACE_ABSTRACT)/edb_lane.lef $(TOP_PLACE_ABSTRA
 TOP_BUILD = build/edb_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
 # The top's final database, which sign-off, make signoff, the hand-off, the pin orders, the scan
-# simulation and the targets read: the second ECO stage's (make top-touch, flow/edb_top/eco.mk),
-# made on the first ECO stage's routed database, itself made on the routed database
-TOP_FINAL_VARIANT = touch
+# simulation and the targets read: the fifth ECO pass's (make top-touch4, flow/edb_top/touch4.mk),
+# made in turn on the fourth (touch3), third (touch2) and second (touch, flow/edb_top/eco.mk)
+# passes' routed databases, the second on the first ECO stage's (make top-eco), and that on the
+# routed database
+TOP_FINAL_VARIANT = touch4
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/$(TOP_FINAL_VARIANT)
-TOP_FINAL_DONE = $(TOP_BUILD)/touch.done
+TOP_FINAL_DONE = $(TOP_BUILD)/touch4.done
 
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edb_top/config.mk \

@@ -8,14 +8,14 @@ bucket per port, so that every lane of a port leaves in the same cycle. The desi
 ASAP7 at 1.125 GHz (889 ps) as a top level, `edb_top`, that holds eight placements of one
 hardened lane partition, `edb_lane`, each with three `fakeregfile_128x64` RAMs.
 
-![Routed top, run top-22-touch](runs/top22touch_routed.png)
+![Routed top, run top-22-touch4](runs/top22touch4_routed.png)
 
-The picture shows the final routed top of run top-22-touch (888.3 x 169.3 um), whose detailed
+The picture shows the final routed top of run top-22-touch4 (888.3 x 169.3 um), whose detailed
 routing ended with no violation: the eight lanes in one row along the south edge, the decision logic
 at the centre of the north strip under the cell bus pins, and the broadcast repeaters' diagonals
 above each lane; flops in blue, logic in orange, buffers in green, clock gates in red and fill
 in grey. `runs/top22_congestion.png` is the track use of top-22's global routes after repair,
-on which both ECO stages build; `runs/top22_routed.png` shows top-22 before them.
+on which the ECO stages build; `runs/top22_routed.png` shows top-22 before them.
 `runs/top_placed.png` shows the placed top of run top-5, and `runs/lane_final.png` the routed
 lane of run lane-6 after its ECO, with fill in grey.
 
@@ -30,19 +30,25 @@ Run top-22 (`runs/top_route22.rst`) cuts the rows under the band above the lanes
 lane-side registers through repeaters, and lets the flow repair hold between the two clocks,
 as the shift mode times it. Detailed routing ends with no violation; its whole sign-off read
 setup -40.2 ps at SS, hold -20.8 ps at FF on 314 endpoints in shift mode, port register skew
-48.9 ps at FF and 19 slew misses. Two ECO stages on it now make the final database
+48.9 ps at FF and 19 slew misses. ECO passes on it make the final database
 (`runs/top_eco22.rst`). `make top-eco` mends port register skew at both corners, repairs slew
 and setup on the extraction, puts hold cells at the failing endpoints' own pins, legalises only
 the cells that it changed, and routes every net again from its global route (run
-top-22-eco3). `make top-touch` then does the same on that routed database with the typical
-corner loaded as well, and routes only the changed cells' nets and their neighbours' again
-(run top-22-touch, the final database). Its whole sign-off: setup, slew, capacitance and port
-register skew pass at every corner; hold misses on a few endpoints (worst -20.5 ps at SS on a
-scan input that read +32.1 ps before the second stage, most likely on a net that it routed again; lane 7's MAC credit register -19.7 ps at
-FF in shift mode, whose window between setup at SS and hold at FF is narrower than the smallest
-hold cell's step), which stand in `signoff/pending`. The table gives each
-The table gives each
-target against what has been measured, with the run and commit that measured it; the runs are
+top-22-eco3). `make top-touch` does the same on that routed database with the typical corner
+loaded as well, and routes only the changed cells' nets and their neighbours' again (run
+top-22-touch). Three more passes of it work on the MAC credit registers, whose window between
+setup at SS and hold was narrower than a hold cell's step: `make top-touch2`, `make
+top-touch3` (each credit register clocked over a new repeated chain from its leaf of the
+tree) and `make top-touch4` (delay buffers taken out of those chains where the port registers'
+mean allows, hold cells at the data pins), run top-22-touch4, the final database. Its whole
+sign-off: setup passes at every corner but one endpoint at SS (-3.1 ps, `cell_bytes[0]` into
+the landing register); hold misses by 7.5 ps at most (lane 1's credit register at SS, -3.0 ps
+in functional and -7.5 ps in shift mode; -0.8 ps at FF in shift mode); slew, capacitance and port register skew pass;
+the misses stand in `signoff/pending`. A sixth pass, `make top-touch5`, which moves each credit
+register's clock by threshold-voltage swaps on its own chain, stopped four times in detailed
+routing with DRT-1231 on a pin that it did not change, and is not completed.
+
+The table gives each target against what has been measured, with the run and commit that measured it; the runs are
 listed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit |
