@@ -12,8 +12,8 @@ at the ports in the Interface document.
 Clocks
 ------
 
-Pin positions in this document are those of the top's final database, run top-22-touch (the same as
-top-22's and top-11's).
+Pin positions in this document are those of the top's final database, run top-22-touch4 (the same
+as top-22's and top-11's).
 
 ==============  =================================  ==============================================
 Pin             Where                              Connect to
@@ -162,7 +162,7 @@ Scan and test pins
 Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. For k below 32, chain k is
 chain ``k mod 4`` of lane ``k div 4``. Chains 32 to 35 are the top's, and chain 35 holds the
 ring domain. Lengths and polarity are those that the scan shift simulation measured on run
-top-22-touch's routed netlist with the lane's netlist of run lane-9 in each lane (``make
+top-22-touch4's routed netlist with the lane's netlist of run lane-9 in each lane (``make
 scan-sim``):
 
 ============  =========  ===========  =================================
@@ -201,8 +201,8 @@ The drops of the two levels add, so the specification's 3% static drop per rail 
 Drop                             Share       Reached (estimate)
 ===============================  ==========  =========================================
 inside a lane                    1%          VDD 0.54%, VSS 0.52% (run lane-7)
-top alone                        2%          1.27% worst rail (run top-22-touch)
-at each lane's pins, combined    3%          1.75% worst (run top-22-touch with
+top alone                        2%          1.27% worst rail (run top-22-touch4)
+at each lane's pins, combined    3%          1.75% worst (run top-22-touch4 with
                                              lane-9, ``make targets``)
 ===============================  ==========  =========================================
 
@@ -212,7 +212,7 @@ Pin orders
 The tables in ``doc/pins/`` give every pin of the wide edges with its layer and x position,
 west to east. ``make pin-order`` writes them from the final databases of both levels with
 ``scripts/pin_order.tcl``, and each table names the database and run it was read from. The
-figures below are from runs top-22 and lane-9; top-22-touch's tables give the same positions.
+figures below are from runs top-22 and lane-9; top-22-touch4's tables give the same positions.
 
 ================================  ============================================================
 Table                             Edge
@@ -269,8 +269,9 @@ target needs both levels routed, and the SPEF comes from each level's last whole
 (``build/signoff/<level>``), so ``make signoff`` must have run first on the same databases.
 ``make handoff`` ran end to end on run top-22 and lane-9 in a build folder that started empty,
 after both whole sign-off runs (2 minutes 25 seconds; runs/top_route22.rst lists what it
-built), and again on the final database, run top-22-touch, with lane-9, after top-22-touch's
-whole sign-off run (3 minutes 3 seconds, the same twelve views a level; runs/top_eco22.rst).
+built), on run top-22-touch with lane-9 (3 minutes 3 seconds), and again on the final
+database, run top-22-touch4, with lane-9, after top-22-touch4's whole sign-off run (2 minutes
+39 seconds, the same twelve views a level; runs/top_eco22.rst).
 It has not run from a fresh checkout, and the top is not signed off.
 
 .. list-table::
@@ -312,7 +313,7 @@ It has not run from a fresh checkout, and the top is not signed off.
 
 The lane's views, its SPEF included, come from the lane's final routed database and its
 whole sign-off run; run lane-9 passed it. The top's come from its final routed database and its
-last whole sign-off run, those of run top-22-touch. The top is not signed off (see Known
+last whole sign-off run, those of run top-22-touch4. The top is not signed off (see Known
 limits), so views made from it serve floorplanning and early timing only.
 
 Read the SDC files from the root of a checkout. Each sources ``constraints/edb_common.sdc`` by
@@ -325,7 +326,7 @@ with twice the common derate. These figures therefore rest on it and are estimat
 * the timing of every path into or out of a RAM, in the lane's sign-off and in flat timing
   (the read stages at t+3 and t+4, and the RAM write),
 * the power of each lane (34.72 mW at TT in the workload, run lane-7) and of the top with its
-  lanes (323.12 mW, run top-22-touch; 323.06 mW on top-22),
+  lanes (323.36 mW, run top-22-touch4; 323.06 mW on top-22),
 * every static drop figure above, which counts 1.5 mW per RAM.
 
 No lane port reaches a RAM without a register between, so the port arcs of the lane's
@@ -334,19 +335,20 @@ Liberty views do not pass through the RAM's model.
 Known limits
 ------------
 
-* The top is not signed off. Its final database, run top-22-touch, is top-22's routed database
-  after two ECO stages (runs/top_eco22.rst): ``make top-eco`` routes every net again and
-  ``make top-touch`` then routes only the changed cells' nets and their neighbours' again.
-  Its whole sign-off passes setup at every corner, slew, capacitance, port register skew,
-  placement, lvs, routing, drc and ir. Hold misses on few endpoints, listed in
-  ``signoff/pending``: -20.5 ps at SS on 7 endpoints in func mode and 15 in shift mode (scan
-  and data inputs whose nets the second stage routed again), and ``mac_credit[7]`` into lane
-  7's credit register, -13.3 ps at FF and -3.9 ps at TT in func mode, -19.7 ps at FF in shift
-  mode. The credit registers' window between setup at SS and hold at FF is narrower than the
-  smallest hold cell's step. Specification, section Budgets, gives top-22's figures at the
-  ports and lane pins; the final database's are in ``runs/excerpts/top22touch_port_slack.txt``
-  (``make port-slack``). Flat timing over both levels reads setup -12.4 ps and hold -31.0 ps
-  at SS (runs/excerpts/top22touch_flat_timing.txt).
+* The top is not signed off. Its final database, run top-22-touch4, is top-22's routed
+  database after the ECO passes of runs/top_eco22.rst: ``make top-eco`` routes every net again,
+  and ``make top-touch`` to ``make top-touch4`` each route only the changed cells' nets and their
+  neighbours' again; touch3 and touch4 clock each MAC credit register over its own repeated chain
+  from its leaf of the tree. Its whole sign-off passes electrical (slew, capacitance), clocks
+  (port register skew), placement, lvs, routing, drc, ir and 21 other checks. Slack misses on
+  five endpoints, listed in ``signoff/pending``: setup -3.1 ps at SS (``cell_bytes[0]`` into
+  the landing register), hold -3.0 ps at SS in functional mode and -7.5 ps in shift mode
+  (``mac_credit[1]`` into lane 1's credit register, whose window between setup and hold at SS
+  is narrower than a hold cell's step), and -0.8 ps at FF in shift mode (into
+  ``u_active.port_lanes[46]``). Specification, section Budgets, gives its figures at the ports
+  and lane pins (``runs/excerpts/top22touch4_port_slack.txt``, ``make port-slack``). Flat
+  timing over both levels reads setup -5.8 ps and hold -29.5 ps at SS, and passes at FF in
+  functional mode (runs/excerpts/top22touch4_flat_timing.txt).
 * A single-lane port accepts a second full cell only ``16 - STAGE_DEPTH`` cycles after the
   first, 4 cycles at the built depth of 12. ``cell_ready`` enforces the spacing, so a source
   that follows ``cell_ready`` loses no cell.

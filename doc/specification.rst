@@ -244,15 +244,17 @@ Budgets
 Port budgets count from the mean clock arrival at the port registers, as the sign-off times
 them, so clock insertion delay is not part of them. The clock arrivals of the port registers
 must then lie within 5% of the period of their mean (44.45 ps). They lie within 39.6 ps in the
-lane (run lane-7); in the top within 35.2 ps at SS but 48.9 ps at FF (run top-22), and within
-39.4 ps over both levels (run top-22 with lane-9, ``make target-clock``). In shift mode every port of both levels has
+lane (run lane-7); in the top within the limit at SS, TT and FF (run top-22-touch4, the
+sign-off's clocks check; run top-22 had 48.9 ps at FF), and within 40.6 ps over both
+levels (run top-22-touch4 with lane-9, ``make target-clock``). In shift mode every port of both levels has
 5.0 ns in and out, half the shift period.
 
 The figures below are the worst slack, in ps, of the paths that start or end at each port,
 from the sign-off's timing reports. Setup is given at SS. Hold is given at the worse of SS and
 FF, with the corner named where it is FF. The lane's figures are from run lane-7, which signed
-off. The top's, at its ports and at the lane pins, are from run top-22, which is not signed
-off, read by ``make port-slack`` (excerpt in ``runs/excerpts/top22_port_slack.txt``).
+off. The top's, at its ports and at the lane pins, are from the whole sign-off of run
+top-22-touch4, the top's final database, which is not signed off, read by ``make port-slack``
+(excerpt in ``runs/excerpts/top22touch4_port_slack.txt``).
 
 Lane ports
 ~~~~~~~~~~
@@ -267,47 +269,47 @@ The functional budgets and what each level reached:
      - Budget (functional)
      - Lane's part, top's part
      - Lane, setup and hold (run lane-7)
-     - Top at the lane pins, setup at SS and hold (run top-22)
+     - Top at the lane pins, setup at SS and hold (run top-22-touch4)
    * - ``bus_data``, ``bus_start``, ``bus_end``, ``bus_bytes``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +36.2, +31.6
-     - -27.9 (lane 7), +98.6 at FF (lane 4)
+     - +30.4 (lane 0), +98.8 at FF (lane 4)
    * - ``lane_take``, ``lane_width``, ``lane_index``, ``rd_en``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +4.6 (``lane_take`` into a word clock gate), +19.9 at FF
-     - +97.4 (lane 1), +30.3 at FF (lane 4)
+     - +62.7 (lane 1), +50.9 at FF (lane 5)
    * - ``inj_en``, ``inj_pos_a``, ``inj_pos_b``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +148.9, +14.7 at FF
-     - +54.7 (lane 0), +79.3 at FF (lane 4)
+     - +56.3 (lane 0), +83.7 at FF (lane 4)
    * - ``core_rst``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +179.7, +15.0 at FF
-     - +183.8 (lane 7), +47.8 at FF (lane 3)
+     - +182.9 (lane 7), +47.8 at FF (lane 3)
    * - ``ecc_corrected``, ``ecc_uncorrectable``, ``rd_filler``
      - output delay 600 ps
      - 264 ps, 600 ps
      - +50.4, +84.3 at FF
-     - +167.2, +21.7
+     - +170.3, +17.2
    * - ``mac_word``
      - output delay 700 ps
      - 164 ps, 120 ps
      - +11.7, +47.1 at FF
-     - +104.1, +30.5 at FF (at the top's ``mac_word`` pins)
+     - +109.0, +29.6 at FF (at the top's ``mac_word`` pins)
    * - ``scan_in``
      - input delay 600 ps
      - 264 ps, none
      - +33.1, +3.9 at FF
-     - setup not timed, -0.9 at FF (lane 0)
+     - setup not timed, +19.8 at FF (lane 0)
    * - ``scan_out``
      - output delay 600 ps
      - 264 ps, none
      - +54.9, +44.2 at FF
-     - setup not timed, +68.3 at FF
+     - setup not timed, +65.1 at FF
    * - ``scan_en``
      - none, held by case analysis in both modes
      - none
@@ -336,8 +338,10 @@ setup. Their hold stays checked. ``scan_en`` has no budget at either level, sinc
 analysis holds it at 0 in functional mode and at 1 in shift mode. The flow alone leaves it
 free, with an input delay of 889 - 5000 ps that gives it the shift budget, so that it is
 buffered and repaired. In shift mode the lane reached +4,715.6 setup and +3.9 hold at FF
-(run lane-7), and the top at the lane pins -5.1 ps hold at SS and -20.8 ps at FF over all its
-shift paths, the credit registers the worst (run top-22; every path's setup has over 3.5 ns).
+(run lane-7). The top's shift paths miss hold by -7.5 ps at SS (``mac_credit[1]`` into lane
+1's credit register) and -0.8 ps at FF (into ``u_active.port_lanes[46]``), and at the lane pins
+have +17.2 ps at SS and +12.7 ps at FF (lane 0's ``scan_in``); every path's setup has over 3.5
+ns (run top-22-touch4).
 
 One constraint set for eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,23 +352,27 @@ lane instance's pins by the lane's Liberty view. ``make flat-timing`` links eigh
 the lane's netlist into the top, reads the lane's extracted parasitics once for each instance,
 and reports the broadcast, the read path and the hold of every lane instance separately.
 
-In run top-22 with lane-9 (flat timing, ``runs/excerpts/top22_flat_timing.txt``) the lane's own
-stages, t+2 to t+5, read the same in all eight instances (t+5 is the tightest at +111.6 ps at
-SS, and t+3 and t+4 rest on the RAM's typical view), and so does the hold between the lane's
-registers (+8.2 ps at FF). The read enable into each lane (t+1, +455.4 ps and more) and each
-lane's word to the top's pins (t+6, +73.1 ps and more) meet in every lane. The broadcast meets
-into lanes 1 to 6 and misses into lane 0 (-24.4 ps) and lane 7 (-44.2 ps) at SS, 16 ps worse
-than the top's sign-off reads at lane 7's pin (-27.9 ps): the lane's timing views leave the 5%
-derates out of their check arcs (see runs/top_eco22.rst). Hold from the top into lane 0's scan
-input misses at FF (-16.9 ps). Flat timing that closes at both corners is what shows the one
-constraint set to hold in all eight placements, and run top-22 does not yet show it.
+In run top-22-touch4 with lane-9 (flat timing, ``runs/excerpts/top22touch4_flat_timing.txt``)
+the lane's own stages, t+2 to t+5, read the same in all eight instances (t+5 is the tightest at
++111.6 ps at SS, and t+3 and t+4 rest on the RAM's typical view). The read enable into each
+lane (t+1, +502.0 ps and more) and each lane's word to the top's pins (t+6, +75.0 ps and more)
+meet in every lane, and so does the broadcast at SS, lane 0 the latest at +6.4 ps and lane 7 at
++12.6 ps (run top-22 missed into lanes 0 and 7 by -24.4 and -44.2 ps). FF in functional mode
+passes (setup +114.4 ps, hold +1.3 ps). Flat timing still misses at SS: setup at ``cell_ready[5]``
+(-5.8 ps) and hold on 39 endpoints of the top (-29.5 ps, the credit registers and the cell bus
+inputs into the occupancy counters, whose input budgets flat timing counts from the mean over
+both levels' registers), and in shift mode -29.5 ps at SS and -0.8 ps at FF. No miss lies
+inside a lane or on its pins. Flat timing that closes at both corners is what shows the one
+constraint set to hold in all eight placements, and run top-22-touch4 does not yet show it.
 
 Top ports
 ~~~~~~~~~
 
-The figures are from the whole sign-off of run top-22 (commit bc79386), read by ``make
-port-slack`` (``scripts/port_slack.tcl``), which folds a bus's bits into one row, so chain 35's
-scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run top-22 is not signed off.
+The figures are from the whole sign-off of run top-22-touch4, the top's final database, read by
+``make port-slack`` (``scripts/port_slack.tcl``), which folds a bus's bits into one row, so
+chain 35's scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run top-22-touch4
+is not signed off: the cell bus misses setup by 3.1 ps at SS (``cell_bytes[0]``) and
+``mac_credit`` misses hold by 3.0 ps at SS (lane 1's credit register).
 
 .. list-table::
    :header-rows: 1
@@ -378,64 +386,64 @@ scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run top-22 is n
    * - ``cell_valid``, ``cell_data``, ``cell_port``, ``cell_start``, ``cell_end``,
        ``cell_bytes``
      - input delay 400 ps
-     - -15.6
-     - +153.0
-     - +17.7
-     - -1.3
+     - -3.1
+     - +167.9
+     - +4.5
+     - +15.4
    * - ``cell_ready``
      - output delay 400 ps
-     - +48.3
-     - +281.1
-     - +132.0
-     - +26.8
+     - +22.2
+     - +270.1
+     - +155.0
+     - +40.4
    * - ``mac_word``
      - output delay 580 ps
-     - +104.1
-     - +154.3
-     - +74.0
-     - +30.5
+     - +109.0
+     - +156.0
+     - +71.0
+     - +29.6
    * - ``mac_credit``
      - input delay 580 ps
-     - -10.4
-     - +107.4
-     - +0.5
-     - -14.1
+     - +14.7
+     - +103.3
+     - -3.0
+     - +14.2
    * - ``ring_in_valid``, ``ring_in_data``
      - input delay 2.0 ns
-     - +601.2
-     - +1,119.7
-     - +66.9
-     - +68.2
+     - +591.8
+     - +1,102.7
+     - +67.0
+     - +68.4
    * - ``ring_out_valid``, ``ring_out_data``
      - output delay 2.0 ns
-     - +1,483.4
-     - +1,675.3
-     - +263.1
-     - +152.0
+     - +1,482.1
+     - +1,670.5
+     - +263.2
+     - +152.6
    * - ``core_rst_n``
      - input delay 400 ps
-     - +71.3
-     - +218.2
-     - +119.7
-     - +72.6
+     - +66.9
+     - +215.2
+     - +124.8
+     - +74.6
    * - ``ring_rst_n``
      - input delay 2.0 ns
-     - +1,643.0
-     - +1,746.4
-     - +74.1
-     - +56.6
+     - +1,644.0
+     - +1,747.0
+     - +73.3
+     - +55.9
    * - ``scan_in[35:0]``
      - input delay 400 ps (chain 35: 2.0 ns), setup not timed
      - none
      - none
-     - +45.0
-     - -0.9
+     - +78.8
+     - +19.8
    * - ``scan_out[35:0]``
      - output delay 400 ps (chain 35: 2.0 ns), setup not timed
      - none
      - none
-     - +147.8
-     - +68.3
+     - +142.2
+     - +65.1
    * - ``scan_in[35]``, ``scan_out[35]``
      - 2.0 ns in and out (ring domain), setup not timed
      - in the rows above
@@ -450,10 +458,10 @@ scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run top-22 is n
      - not timed
    * - every port in shift mode
      - 5.0 ns in and out
-     - +3,578.4
-     - +4,028.6
-     - -5.1
-     - -20.8
+     - +3,568.5
+     - +4,032.8
+     - -7.5
+     - +7.1
 
 The cell bus has 889 - 400 - 25 = 464 ps from its pins to the landing register, and the same
 from the ``cell_ready`` registers to their pins. The MAC ports have 889 - 580 - 25 = 284 ps.

@@ -560,3 +560,32 @@ setup misses at sign-off are 7.5 ps or less on five endpoints, against top-22-to
 on 35, and electrical and clocks pass on it. The stamps of the earlier ECO stages were brought
 up to date by hand after each edit of flow/edb_top/eco.tcl this session, since each new step
 runs only where its own setting is given and the earlier stages give none.
+
+Top-22-touch4 as the final database
+-----------------------------------
+
+Whole sign-off (``signoff run signoff/edb_top.toml -j 14``, about 33 minutes, excerpt in
+runs/excerpts/top22touch4_signoff.txt): SIGNOFF OPEN, 28 passed, open on slack and record, both
+in signoff/pending. Slack reads as the partial run did: setup -3.1 ps at SS in func mode
+(``cell_bytes[0]``), hold -3.0 ps at SS in func mode and -7.5 ps in shift mode (``mac_credit[1]``
+into lane 1's credit register), -0.8 ps at FF in shift mode (``u_active.port_lanes[46]``).
+Electrical (13 of 13) and clocks (13 of 13) pass; static drop VDD 1.27%, VSS 1.23%; power 323.36
+mW at TT with the lanes.
+
+Own checks on it (``make signoff-checks``, with lane-9's whole run): scan shift 36 of 36 top
+chains and 4 of 4 lane chains, and the cut chain caught; four-state passes, and its bad input is
+caught; flat timing fails on slack (runs/excerpts/top22touch4_flat_timing.txt): SS func setup
+-5.8 ps on one endpoint (``cell_ready[5]``; the broadcast now meets into every lane, +6.4 ps into
+lane 0 and +12.6 ps into lane 7), hold -29.5 ps on 39 endpoints (the credit registers and the
+cell bus inputs into the occupancy counters, whose budgets flat timing counts from a different
+mean than the top's sign-off); SS shift hold -29.5 ps; FF func passes (setup +114.4 ps, hold +1.3
+ps); FF shift hold -0.8 ps on 2 endpoints. ``make port-slack`` (excerpt
+runs/excerpts/top22touch4_port_slack.txt), ``make pin-order`` (same positions as top-22-touch)
+and the layout picture (runs/top22touch4_routed.png) ran on it. ``make handoff`` built the twelve
+views of each level from it and lane-9 in 2 minutes 39 seconds.
+
+``make signoff-checks`` took 29 minutes; it failed on flat timing alone, as above. Every target
+passes (``make targets``): port register skew over both levels 40.6 ps against 44.45 ps,
+combined static drop 1.75% against 3%, SLVT 5.9% of the top's cells (10.9% over the block with
+eight lanes), read latency 6 cycles on every lane, utilization and channels as before; each
+target's bad input failed as it must.

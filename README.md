@@ -58,7 +58,7 @@ listed in `runs/index.rst`.
 | Lane starting utilization | 46% | 45.89%, core 100.008 x 83.970 um (8,397.7 um2), die 101.088 x 88.290 um (8,925.1 um2) | lane-6, eb14e96 (`make target-utilization`) |
 | Top die | | 888.300 x 169.290 um (150,380.3 um2), with a 75 um north strip | top-20 and top-22, bc79386 |
 | Channels between lanes | at most 12 um | 9.936 um | top-7, 23ee16b (`make target-channels`) |
-| SLVT share | at most 35% of cells | lane 12.0% (after ECO 3), top 7.0% (top-11, routed), 11.2% over the block with eight lanes | lane-7, top-11 (`make target-slvt`) |
+| SLVT share | at most 35% of cells | lane 12.0% (after ECO 3), top 5.9% (top-22-touch4, routed; top-11 7.0%), 10.9% over the block with eight lanes | lane-7; top-22-touch4, 76b7d77 (`make target-slvt`) |
 | Lane setup, SS, extracted | 0 ps | +4.14 ps (lane-8); +4.64 ps before the ECO's cell bar (lane-6 ECO 3) | lane-8 whole run, 7c6c144; lane-6 ECO 3 sign-off, 59e4423 |
 | Lane hold, extracted | 0 ps | +3.15 ps at FF (lane-8); +3.88 ps (lane-6 ECO 3) | lane-8 whole run, 7c6c144; lane-6 ECO 3 sign-off, 59e4423 |
 | Lane static IR drop | 1% per rail | 0.54% worst rail | lane-6 ECO 3 sign-off, 59e4423 |
@@ -73,33 +73,34 @@ listed in `runs/index.rst`.
 | Top global route overflow | none | top-20 and top-22: none, also after repair; top-14 (60 um strip): 1,165 tracks, all at x = 420 to 460 um | top-22, bc79386; top-20, b2d46d3; top-14, 96ff6f9 |
 | Strip density within 10 um of the lanes | at most 70% after repair | top-22: 46.6% at placement, 68.7% after repair; top-20: 42.0% and 56.5%; top-11: 85 to 91% after repair | top-22 (`scripts/strip_density.tcl`), bc79386 |
 | Top setup on the global routes after repair | within about 30 ps of 0 before detailed routing | top-22: -1.91 ps, TNS -1.91 ps, hold -18.8 ps (the setup pass reached +10.5 ps against its 40 ps margin); top-20: -6.1 ps, hold -52.1 ps | top-22, bc79386; top-20, f9bb96c |
-| Top setup and hold, extracted (sign-off) | 0 ps | top-22-touch (final): setup passes at SS, TT and FF in both modes; hold func -20.5 ps at SS (7 endpoints), -13.3 ps at FF (`mac_credit[7]` into lane 7's credit register); shift -20.5 ps at SS (15 endpoints), -19.7 ps at FF (13). Top-22-eco3: setup -10.2 ps, hold -41.9 ps at SS, 146 endpoints at FF in shift mode. Top-22: setup -40.2 ps at SS (42 endpoints), func hold -14.1 ps at FF, shift hold -20.8 ps at FF (314 endpoints) | top-22-touch whole run, 08acada; top-22-eco3, d71818f; top-22, bc79386 |
-| Top static IR drop (sign-off, bumps) | 2% per rail | top-22-touch: VDD 1.27%, VSS 1.23%, fed from 352 bump points a rail; top-22: 1.27% worst rail; top-11: VDD 3.14%, VSS 2.90% | top-22-touch whole run, 08acada; top-22, bc79386 |
-| Top detailed routing | no violation | top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-22-eco3 (every net again): none after 10 passes, 46 minutes; top-22-touch (2,361 nets again): none after 10 passes, 39 minutes; top-11 (60 um strip, capped): 22,597 after two passes | top-22, bc79386; top-22-eco3, d71818f; top-22-touch, 08acada; top-11, f202e1f |
-| Flat timing over both levels, SS and FF, func and shift | 0 ps | top-22-touch: SS func setup -12.4 ps (3 endpoints: `cell_ready[5]`, and the broadcast into lanes 7 and 0 at -1.3 and -0.3 ps), hold -31.0 ps (50 endpoints: the cell bus inputs into the occupancy counters, the credit registers); FF func setup +127.5 ps, hold -23.0 ps; shift hold -31.1 ps at SS, -22.8 ps at FF. Top-22: setup -44.2 ps, hold -21.5 ps at SS, shift hold -22.4 ps at FF on 320 endpoints | `make flat-timing` on top-22-touch's and lane-9's whole runs, 08acada (`runs/excerpts/top22touch_flat_timing.txt`); top-22, bc79386 |
+| Top setup and hold, extracted (sign-off) | 0 ps | top-22-touch4 (final): setup passes at TT and FF in both modes and at SS in shift mode; -3.1 ps at SS in func mode on one endpoint (`cell_bytes[0]` into the landing register). Hold -3.0 ps at SS in func mode (`mac_credit[1]` into lane 1's credit register), -7.5 ps at SS in shift mode (2 endpoints), -0.8 ps at FF in shift mode (2 endpoints, into `u_active.port_lanes[46]`); passes at TT. Top-22-touch: setup met, hold -20.5 ps at SS (7 and 15 endpoints), -19.7 ps at FF. Top-22: setup -40.2 ps at SS (42 endpoints), func hold -14.1 ps at FF, shift hold -20.8 ps at FF (314 endpoints) | top-22-touch4 whole run, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
+| Top static IR drop (sign-off, bumps) | 2% per rail | top-22-touch4: VDD 1.27%, VSS 1.23%, fed from 352 bump points a rail; top-22: 1.27% worst rail; top-11: VDD 3.14%, VSS 2.90% | top-22-touch4 whole run, 76b7d77; top-22, bc79386 |
+| Top detailed routing | no violation | top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-22-eco3 (every net again): none after 10 passes, 46 minutes; top-22-touch (2,361 nets again): none after 10 passes, 39 minutes; top-22-touch4 (655 nets again): none after 10 passes, 57 minutes; top-22-touch5: stopped four times in the first pass with DRT-1231; top-11 (60 um strip, capped): 22,597 after two passes | top-22, bc79386; top-22-eco3, d71818f; top-22-touch, 08acada; top-22-touch4, cd91882; top-22-touch5, 76b7d77; top-11, f202e1f |
+| Flat timing over both levels, SS and FF, func and shift | 0 ps | top-22-touch4: SS func setup -5.8 ps (1 endpoint, `cell_ready[5]`; the broadcast meets into every lane, lane 0 the latest at +6.4 ps), hold -29.5 ps (39 endpoints: the credit registers and the cell bus inputs into the occupancy counters); FF func passes (setup +114.4 ps, hold +1.3 ps); shift hold -29.5 ps at SS, -0.8 ps at FF (2 endpoints). Top-22-touch: setup -12.4 ps, hold -31.0 ps at SS; top-22: setup -44.2 ps | `make flat-timing` on top-22-touch4's and lane-9's whole runs, 76b7d77 (`runs/excerpts/top22touch4_flat_timing.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Lane clock pins at the top | lane insertion ahead of the top's registers | after the tree 380.2 to 399.3 ps against 390.7 ps; on the M2-M8 global routes 431.2 to 548.1 ps against 484.3 ps | top-8, 8e7cf64 |
-| Clock skew at port registers over both levels | 44.45 ps from the mean | top-22-touch with lane-9: 41.2 ps, passes; top-22 with lane-9: 39.4 ps. The top alone: passes at every corner on top-22-touch (top-22: 48.9 ps at FF) | top-22-touch (`make targets`), 08acada; top-22, bc79386 |
-| Combined static IR drop | 3% per rail | top-22-touch with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22-touch whole run (`make targets`), 08acada |
-| Whole sign-off of the top | SIGNOFF PASS | top-22-touch (final): SIGNOFF FAIL, 26 passed; open on slack (hold only) and record; electrical and clocks read FAIL only because their pending rows had nothing under them, and pass (`--only`) with the rows removed; placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22: SIGNOFF FAIL, 24 passed; top-22-eco2: SIGNOFF FAIL, 26 passed, setup -95.8 ps | top-22-touch, 08acada (`runs/excerpts/top22touch_signoff.txt`); top-22, bc79386; top-22-eco2, d71818f |
+| Clock skew at port registers over both levels | 44.45 ps from the mean | top-22-touch4 with lane-9: 40.6 ps, passes; top-22-touch: 41.2 ps; top-22: 39.4 ps. The top alone: passes at every corner on top-22-touch4 (top-22: 48.9 ps at FF) | top-22-touch4 (`make targets`), 76b7d77; top-22-touch, 08acada; top-22, bc79386 |
+| Combined static IR drop | 3% per rail | top-22-touch4 with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22-touch4 whole run (`make targets`), 76b7d77 |
+| Whole sign-off of the top | SIGNOFF PASS | top-22-touch4 (final): SIGNOFF OPEN, 28 passed; open only on slack (above) and record, both in `signoff/pending`; electrical, clocks, placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22-touch: SIGNOFF FAIL, 26 passed; top-22: SIGNOFF FAIL, 24 passed | top-22-touch4, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, 7764cf9 |
 | Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane for all 13,169 reads of the workload run: `bench_read_latency_cycles` 6, `bench_read_latency_spread_cycles` 0, `bench_unaligned_reads` 0; the first read 6 cycles on every lane in all 12 bench runs | bench goals (`make bench-top`); `make target-latency`, beae372 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 7764cf9 |
 | Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | lane-6 ECO 3 sign-off, 59e4423 |
 | Coverage of the RTL (lines, branches) | 90%, 90% | top 100%, 97.5% (159 of 163); lane 100%, 100% | coverage, 7764cf9; lane-6 ECO 3 sign-off, 59e4423 |
 | Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5; run again at bc79386, passes |
-| Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 chains on top-22-touch's routed netlist, the lane's netlist in each lane | `make scan-sim`, top-22-touch and lane-9, 08acada |
+| Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 chains on top-22-touch4's routed netlist, the lane's netlist in each lane | `make scan-sim`, top-22-touch4 and lane-9, 76b7d77 |
 
-Open items, in the order the next pass takes them. Hold on the final database, top-22-touch.
-Two more passes ran and were signed off in part only (runs/top_eco22.rst): top-22-touch2
-(`make top-touch2`) closed the scan input at SS, and left the cell bus inputs at -15.3 ps at SS
-in shift mode and `mac_credit[7]` at -19.6 ps at FF; top-22-touch3 (`make top-touch3`) fed each
-credit register's clock over a new repeated chain from its leaf, since the long wire ahead of the
-lanes' pin buffers gave those registers more delay at FF than at SS against the reference
-register and left no window for a delay cell. FF then closed but for lanes 2 and 0, and the
-feeds came out later at SS than predicted, so the credit registers miss hold at SS (-55.6 ps in
-shift mode). A fifth pass (`make top-touch4`) that balances each register's chain at SS and
-repairs the rest at the data pins is written and has not run. `make signoff` from a fresh
-checkout and release 1.0 wait on it.
+Open items, in the order the next pass takes them.
+
+- Slack on the final database, top-22-touch4: five endpoints miss by 7.5 ps at most
+  (`signoff/pending`). Lane 1's credit register has a window of setup plus hold at SS of
+  about 7 to 13 ps, under a hold cell's step; `make top-touch5` moves the credit registers'
+  clock by threshold-voltage swaps on their own chains (about 7 ps a step, on unchanged wires),
+  and stopped four times in detailed routing with DRT-1231 on a scan flop's SE pin that it did
+  not change; the cause was not found (`runs/top_eco22.rst`).
+- Flat timing over both levels does not close (table above).
+- `make signoff` has not run from a fresh checkout: it now builds six ECO passes in a row after
+  the top's routing, more than a session holds with the closure work, so release 1.0 waits.
+- The trunk's layers, and the port skew step moved into the clock balance on the global routes.
 
 ## Layout of the repository
 
@@ -145,7 +146,7 @@ while place-and-route jobs ran beside it.
 | `make lane-check`, `make top-check` | the floorplan and scan checks |
 | `make lane-eco` | the lane's timing ECO on its routed database |
 | `signoff run ... --record` | writes a passing run's figures to `runs/signoff.csv`, which the record check compares later runs with |
-| `make top-cts`, `make top-grt`, `make top-grt-balance`, `make top-grt-repair`, `make top-route`, `make top-eco`, `make top-touch` | the top's clock tree with the lane branches and the group balance, global routing, the clock balance again on the global routes, repair on the global routes, detailed routing to GDS, the ECO on the routed top (every net routed again), and a second, small ECO on the first one's routed database (only the changed cells' nets routed again); `make top-final` makes the final database, the second ECO's |
+| `make top-cts`, `make top-grt`, `make top-grt-balance`, `make top-grt-repair`, `make top-route`, `make top-eco`, `make top-touch` to `make top-touch5` | the top's clock tree with the lane branches and the group balance, global routing, the clock balance again on the global routes, repair on the global routes, detailed routing to GDS, the ECO on the routed top (every net routed again), and small ECO passes, each on the one before's routed database (only the changed cells' nets routed again; touch3 to touch5 work on the MAC credit registers' clock); `make top-final` makes the final database, top-touch4's (top-touch5 does not complete) |
 | `make pin-order` | the pin order tables of both levels' north and south edges in `doc/pins/`, from the final databases |
 | `scripts/strip_density.tcl`, `scripts/congestion_map.py` | row use in 20 x 2 um bins above the lanes, and a picture of global route track use from a database's guides |
 | `make top-bumps` | the bump feed points for sign-off's drop analysis (`signoff/edb_top.bumps.toml`) |
