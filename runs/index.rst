@@ -430,7 +430,7 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
    * - top-22-touch
      - edb_top
      - 08acada
-     - ``make top-touch`` on top-22-eco3 (only the changed cells' nets and their neighbours' routed again, TT loaded), routed, whole sign-off (SIGNOFF FAIL, 26 passed; electrical and clocks pass once their empty pending rows are removed; slack open on hold); the final database
+     - ``make top-touch`` on top-22-eco3 (only the changed cells' nets and their neighbours' routed again, TT loaded), routed, whole sign-off (SIGNOFF FAIL, 26 passed; electrical and clocks pass once their empty pending rows are removed; slack open on hold); the final database until top-22-touch4
      - +3.3 (session, after), -5.3 (flow's final report, with the lanes' 20 ps), setup met at every corner (sign-off)
      - -7.4 (flow's final report)
      - -5.8 (session, after), -20.5 (sign-off, SS), -13.3 (sign-off, FF func), -19.7 (sign-off, FF shift, 13 endpoints)
@@ -463,7 +463,7 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
    * - top-22-touch4
      - edb_top
      - cd91882
-     - ``make top-touch4`` on top-22-touch3 (delay buffers out of the credit registers' chains, hold at the data pins with the inputs checked 22 ps earlier), routed; the top's final database
+     - ``make top-touch4`` on top-22-touch3 (delay buffers out of the credit registers' chains, hold at the data pins with the inputs checked 22 ps earlier), routed, whole sign-off (SIGNOFF OPEN, 28 passed; open on slack and record); the top's final database
      - -3.1 (sign-off, SS func, cell_bytes[0] into the landing register's bus_bytes[0])
      - not read
      - -3.0 (sign-off, SS func, lane 1's credit register), -7.5 (SS shift), -0.8 (FF shift, into u_active.port_lanes[46])

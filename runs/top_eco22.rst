@@ -549,7 +549,11 @@ Pin access itself had found access points for every pin (``#stdCellPinNoAp = 0``
    the same stop.
 
 The cause was not found. The flop's cell, nets and neighbours were not changed by any try, and
-top-22-touch4's own routing had reached the same pin without a stop. Not run further for lack of
+top-22-touch4's own routing had reached the same pin without a stop. A probe on top-22-touch4's
+database (fillers removed, only that SE net's wires cleared and its route found again, then
+detailed routing on 6 threads, as the ECO routes) finished the first iteration with 17
+violations and no DRT-1231, so the pin can be reached again on that database when nothing else
+changes; the stop comes with the pass's other changes, which lie 7 um and more from the flop. Not run further for lack of
 session time. The stage stays in the flow as written (flow/edb_top/touch5.mk says that it does
 not complete), and the settings that tries 1 to 4 added to flow/edb_top/eco.tcl run only where
 a stage gives them.
