@@ -227,20 +227,36 @@ SIGNOFF_CHECK_VARS = FLAT_LANE_RUN=$(SIGNOFF_LANE) FLAT_TOP_RUN=$(SIGNOFF_TOP) \
   TARGET_LANE_IR=$(SIGNOFF_LANE)/ir TARGET_TOP_IR=$(SIGNOFF_TOP)/ir
 
 .PHONY: signoff signoff-checks handoff
+# The lane's routing, ECO and views run beside the top's early stages, which need only the
+# placed lane's views, and the lane's sign-off (6 jobs) runs beside the top's clock tree and
+# global routing (8 threads). Each stage's finish time goes to build/signoff_times.log.
+SIGNOFF_TIME = echo "$$(date -u +%FT%TZ) $(1)" >> build/signoff_times.log
 signoff:
-	$(MAKE) lane-route
+	@mkdir -p build; $(call SIGNOFF_TIME,start)
+	$(MAKE) lane-place
+	@$(call SIGNOFF_TIME,lane-place)
 	$(MAKE) top-place-abstract
-	$(MAKE) lane-abstract
-	$(MAKE) top-route
-	$(MAKE) top-final
+	$(MAKE) -j2 lane-abstract signoff-top-place
+	@$(call SIGNOFF_TIME,lane-abstract and top-place)
 	@failed=""; \
-	signoff run signoff/edb_lane.toml || failed="$$failed edb_lane"; \
-	signoff run signoff/edb_top.toml || failed="$$failed edb_top"; \
+	( signoff run signoff/edb_lane.toml -j 6 > build/signoff_lane.log 2>&1; echo $$? > build/signoff_lane.rc; \
+	  $(call SIGNOFF_TIME,edb_lane sign-off) ) & \
+	$(MAKE) top-final || failed="$$failed top-final"; \
+	$(call SIGNOFF_TIME,top-final); \
+	wait; cat build/signoff_lane.log; \
+	[ "$$(cat build/signoff_lane.rc)" = 0 ] || failed="$$failed edb_lane"; \
+	signoff run signoff/edb_top.toml -j 14 || failed="$$failed edb_top"; \
+	$(call SIGNOFF_TIME,edb_top sign-off); \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
+	$(call SIGNOFF_TIME,own checks); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and every check ran; see each verdict above"
+
+.PHONY: signoff-top-place
+signoff-top-place:
+	$(MAKE) top-place
 
 # The project's own checks alone, on the last sign-off runs
 signoff-checks:
