@@ -363,11 +363,69 @@ if {$::env(EDB_ECO_REROUTE) eq "all"} {
 } else {
   error "ECO: EDB_ECO_REROUTE is all or changed, not $::env(EDB_ECO_REROUTE)"
 }
+
+# The nets on named instance pins (EDB_ECO_CLEAR_PINS, inst/term) are cleared as well. An ECO's
+# detailed routing on a routed database can stop with DRT-1231 (a pin without an access point) on
+# a net that the ECO did not touch; the cure is to clear that net's wires too and route again.
+proc edb_eco_pin_net {block pin} {
+  foreach name [list $pin [string map {\\ {}} $pin]] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "ECO: no instance pin $pin"
+}
+proc edb_eco_clear_pin_net {block pin} {
+  set net [edb_eco_pin_net $block $pin]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    error "ECO: pin $pin has no signal net to clear"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "ECO: cleared the wires of [$net getName] ([llength [$net getITerms]] pins), the net on $pin"
+}
+if {[info exists ::env(EDB_ECO_CLEAR_PINS)]} {
+  foreach pin $::env(EDB_ECO_CLEAR_PINS) {
+    edb_eco_clear_pin_net $block $pin
+  }
+}
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(EDB_GRT_ITERATIONS)
 
 # Route the cleared nets, then fill and connect the supplies
+# Where EDB_ECO_DRT_RETRIES is above 0, a stop with DRT-1231 clears the named pin's net and routes
+# again, up to that many times. Detailed routing writes the database only when it ends, so a
+# stopped run leaves the database as it was before it.
 set_thread_count $::env(EDB_ECO_THREADS)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set retries 0
+if {[info exists ::env(EDB_ECO_DRT_RETRIES)]} {
+  set retries $::env(EDB_ECO_DRT_RETRIES)
+}
+# The error's own text is only its code (DRT-1231), so the pin is read from the log, which a tee
+# keeps while the router runs.
+for {set try 0} {1} {incr try} {
+  if {$retries > 0} {
+    utl::teeStringBegin
+  }
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  set text ""
+  if {$retries > 0} {
+    set text [utl::teeStringEnd]
+  }
+  if {!$failed} {
+    break
+  }
+  if {$try >= $retries || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error $message
+  }
+  unset text
+  puts "ECO: detailed routing stopped with DRT-1231 on $pin (try [expr {$try + 1}] of [expr {$retries + 1}])"
+  global_route -start_incremental -allow_congestion
+  edb_eco_clear_pin_net $block $pin
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(EDB_GRT_ITERATIONS)
+}
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
