@@ -372,6 +372,17 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 0 router violations after the ECO
      - 21,070 after synthesis; 3,621.4 um2
      - :doc:`top_route22`
+   * - lane-10
+     - edb_lane
+     - 5c9d951 (the lane's flow unchanged since lane-8), rebuilt from the sources in an empty build folder by ``make signoff``
+     - routed, ECO, whole sign-off: SIGNOFF PASS (29), every figure equal to lane-9's
+     - +4.14 (sign-off, SS)
+     - 0 (sign-off)
+     - +3.15 (sign-off, FF)
+     - 0
+     - 0 router violations after the ECO
+     - 21,070 after synthesis; 3,621.4 um2
+     - :doc:`clean_build`
    * - top-21
      - edb_top
      - bc79386's strip, clock and constraint changes with lane 0's repeater chain down the channel east of it (uncommitted)
@@ -474,7 +485,7 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
    * - top-22-touch5
      - edb_top
      - bfa6db9 and the next
-     - ``make top-touch5`` on top-22-touch4 (threshold-voltage swaps on the credit registers' own clock chains), four tries, each stopped in the first iteration of detailed routing with DRT-1231 on one scan flop's SE pin; not completed
+     - ``make top-touch5`` on top-22-touch4 (threshold-voltage swaps on the credit registers' own clock chains), four tries, each stopped in the first iteration of detailed routing with DRT-1231 on one scan flop's SE pin; not completed; the retry that clears the stopping pin's net and routes again (a38d846) has not run
      - not read
      - not read
      - session only: credit registers +2.5 to +10.6 at the data pins with the inputs checked 22 ps earlier

@@ -558,6 +558,18 @@ session time. The stage stays in the flow as written (flow/edb_top/touch5.mk say
 not complete), and the settings that tries 1 to 4 added to flow/edb_top/eco.tcl run only where
 a stage gives them.
 
+Later reading. The sign-off tool's notes on closing (``signoff help closing``, read again
+after its correction) name this stop: an ECO's detailed routing on a routed block can stop with
+DRT-1231 on nets that the ECO did not touch, and clearing those nets' wires too and routing again
+cured it there. That fits the probe above, where the SE net routed again with its wires cleared.
+``flow/edb_top/eco.tcl`` now catches the stop, reads the pin from the router's log, clears that
+pin's net, finds its route again and routes once more, up to ``EDB_ECO_DRT_RETRIES`` times
+(five in ``make top-touch5``; the earlier passes set none and run as before). Detailed routing
+writes the database only when it ends, so a stopped try leaves it as it was. The logic of the
+retry was tried on a stand-in router that stops twice and then ends, and stops for good when
+its tries run out; it has not yet run on the top, since top-22-touch4 had to be built again
+first (:doc:`clean_build`).
+
 Decision. Top-22-touch4 is the top's final database (flow/edb_top/top.mk, the sign-off
 configuration, the pin orders and every check that reads the final database): its hold and
 setup misses at sign-off are 7.5 ps or less on five endpoints, against top-22-touch's 20.5 ps

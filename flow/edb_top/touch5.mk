@@ -4,7 +4,7 @@
 # pin of u_arbiter.g_port[6].u_bucket.level[10], 7 um from the nearest changed cell; runs/top_eco22.rst).
 # The sign-off tool's notes on closing give this stop for an ECO's routing on a routed block, on
 # nets that the ECO did not touch, and its cure: clear those nets' wires too and route again. The
-# pass now does that in its session, up to three times (EDB_ECO_DRT_RETRIES, flow/edb_top/eco.tcl).
+# pass now does that in its session, up to five times (EDB_ECO_DRT_RETRIES, flow/edb_top/eco.tcl).
 # The final database is the fifth pass's (flow/edb_top/top.mk).
 
 # The same small ECO on the fifth pass's routed database and extraction (flow/edb_top/touch4.mk).
@@ -21,7 +21,7 @@
 # buffers.
 TOP_TOUCH5_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/touch5
 TOP_TOUCH5_FLOW = $(TOP_FLOW) FLOW_VARIANT=touch5 $(TOP_ECO_SETTINGS) EDB_ECO_REROUTE=changed \
-  EDB_ECO_NEIGHBOUR_REACH=0.3 EDB_ECO_CREDIT_SWAP=1 EDB_ECO_SWAP_IN_PLACE=1 EDB_ECO_NEIGHBOUR_PINS=8 EDB_ECO_NEW_CELL_PAD=1 EDB_ECO_DRT_RETRIES=3 EDB_ECO_INPUT_HOLD_EXTRA=22 \
+  EDB_ECO_NEIGHBOUR_REACH=0.3 EDB_ECO_CREDIT_SWAP=1 EDB_ECO_SWAP_IN_PLACE=1 EDB_ECO_NEIGHBOUR_PINS=8 EDB_ECO_NEW_CELL_PAD=1 EDB_ECO_DRT_RETRIES=5 EDB_ECO_INPUT_HOLD_EXTRA=22 \
   EDB_ECO_SKIP_BUFFERING=1 EDB_PORT_SKEW_THRESHOLD=40 CORNERS="slow typical fast" \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(LANE_ABSTRACT)/edb_lane_typical.lib'
 TOP_touch5_INPUTS = $(TOP_BUILD)/stamps/touch4.in $(TOP_ECO_SCRIPTS) flow/edb_top/credit_feed.tcl \

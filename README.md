@@ -96,10 +96,19 @@ Open items, in the order the next pass takes them.
   about 7 to 13 ps, under a hold cell's step; `make top-touch5` moves the credit registers'
   clock by threshold-voltage swaps on their own chains (about 7 ps a step, on unchanged wires),
   and stopped four times in detailed routing with DRT-1231 on a scan flop's SE pin that it did
-  not change; the cause was not found (`runs/top_eco22.rst`).
+  not change (`runs/top_eco22.rst`). The sign-off tool's closing notes give that stop, on nets
+  that an ECO did not touch, with its cure: clear those nets' wires too and route again. The
+  pass now does so in its session, up to five times (`EDB_ECO_DRT_RETRIES` in
+  `flow/edb_top/eco.tcl`); it has not run since, as its input, top-22-touch4, must be built again
+  first (next item).
 - Flat timing over both levels does not close (table above).
-- `make signoff` has not run from a fresh checkout: it now builds six ECO passes in a row after
-  the top's routing, more than a session holds with the closure work, so release 1.0 waits.
+- `make signoff` does not fit in a session. It ran from an empty build folder on commit 5c9d951
+  (`runs/clean_build.rst`, with each stage's time): the lane came out as before (lane-10,
+  SIGNOFF PASS with every figure equal to lane-9's), and the top's stages gave top-22's figures
+  again as far as they ran; the top's detailed routing alone took over 90 minutes on this
+  machine against top-22's 48, and the five ECO passes after it, about 40 to 60 minutes of
+  routing each before, were not reached in the session. Release 1.0 waits for a final database
+  built again and signed off in one run.
 - The trunk's layers, and the port skew step moved into the clock balance on the global routes.
 
 ## Layout of the repository
@@ -150,7 +159,7 @@ while place-and-route jobs ran beside it.
 | `make pin-order` | the pin order tables of both levels' north and south edges in `doc/pins/`, from the final databases |
 | `scripts/strip_density.tcl`, `scripts/congestion_map.py` | row use in 20 x 2 um bins above the lanes, and a picture of global route track use from a database's guides |
 | `make top-bumps` | the bump feed points for sign-off's drop analysis (`signoff/edb_top.bumps.toml`) |
-| `make signoff` | both levels from the sources to GDS, both whole sign-off runs and every check below |
+| `make signoff` | both levels from the sources to GDS, both whole sign-off runs and every check below; the lane's routing, ECO and views run beside the top's early stages and its sign-off beside the top's flow, and each step's finish time goes to `build/signoff_times.log` |
 | `make scan-sim`, `make fourstate`, `make flat-timing`, `make targets` | the project's own checks: scan shift through every chain, four-state reset simulation, flat timing across both levels, and the targets that sign-off does not measure; each has a `-bad` target that shows it failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make port-slack` | each top port's and lane pin's worst setup and hold slack from the top's last whole sign-off run, per mode and corner, in `build/ports/` (`scripts/port_slack.tcl`; `make port-slack-bad` shows it stop on a missing run) |
