@@ -33,7 +33,9 @@ top clock tree                          23:28:52  11 minutes
 top global routing                      23:41:06  12 minutes
 top clock balance on the global routes  23:45:23
 top repair on the global routes         23:57:23  12 minutes
-top detailed routing to GDS             (running)
+top detailed routing to GDS             01:37:49  100 minutes: routing 75 minutes on 14 threads
+                                                  (top-22: 48), fill, final report, GDS
+first ECO pass (make top-eco)           (running) started 01:38; stopped with the session
 ======================================  ========  ===================================================
 
 Figures against the first runs
@@ -46,3 +48,24 @@ Figures against the first runs
   power 34.715 mW, 21,070 cells after synthesis, wire 219,900 um).
 - Top clock tree: worst setup -5.66 ps, hold -14.59 ps, as top-22.
 - Top repair on the global routes: setup -1.91 ps (TNS -1.91 ps), hold -18.77 ps, as top-22.
+- Top detailed routing: 15,313, 3,408, ..., 40, 2, 2 and 0 violations, wire 1,499,087 um, as
+  top-22; 75 minutes on 14 threads against top-22's 48 on the machine of that run. The flow's
+  final report read setup -40.17 ps, as top-22's.
+- First ECO pass: 471 cells new, resized or moved and 945 nets on them, every one of 43,220 nets
+  cleared, as top-22-eco3 recorded.
+
+What this shows, and what it does not
+-------------------------------------
+
+Every figure read so far equals the first run's, so the committed files make the same lane and
+the same top-22 again; that the ECO passes also make the same databases is likely from this but
+was not shown, since the session ended in the first of them. The run did not reach the top's
+final database, its sign-off or the own checks.
+
+On this machine the chain to the top's routed database took 4 hours 49 minutes (20:48 to 01:38),
+of which the lane's routing and ECO (2 hours 16 minutes) stand ahead of the top's clock tree.
+After it come five ECO passes (``make top-eco``, ``make top-touch`` and ``make top-touch2`` to
+``make top-touch4``), each a detailed routing run of 32 to 57 minutes on the first runs'
+machine, then the top's whole sign-off (about 33 minutes there) and the own checks (about 29).
+So ``make signoff`` from a clean checkout needs about ten hours here, not the six of a session;
+a shorter chain needs the ECO passes folded into fewer routing runs, which has not been tried.

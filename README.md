@@ -105,9 +105,10 @@ Open items, in the order the next pass takes them.
 - `make signoff` does not fit in a session. It ran from an empty build folder on commit 5c9d951
   (`runs/clean_build.rst`, with each stage's time): the lane came out as before (lane-10,
   SIGNOFF PASS with every figure equal to lane-9's), and the top's stages gave top-22's figures
-  again as far as they ran; the top's detailed routing alone took over 90 minutes on this
-  machine against top-22's 48, and the five ECO passes after it, about 40 to 60 minutes of
-  routing each before, were not reached in the session. Release 1.0 waits for a final database
+  again as far as they ran. The top's routed database took 4 hours 49 minutes (its detailed
+  routing 75 minutes against top-22's 48 on the first runs' machine); the five ECO passes after
+  it, 32 to 57 minutes of routing each before, and the sign-off runs were not reached in the
+  session, so a whole run needs about ten hours here. Release 1.0 waits for a final database
   built again and signed off in one run.
 - The trunk's layers, and the port skew step moved into the clock balance on the global routes.
 
