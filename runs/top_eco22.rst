@@ -568,7 +568,11 @@ pin's net, finds its route again and routes once more, up to ``EDB_ECO_DRT_RETRI
 writes the database only when it ends, so a stopped try leaves it as it was. The logic of the
 retry was tried on a stand-in router that stops twice and then ends, and stops for good when
 its tries run out; it has not yet run on the top, since top-22-touch4 had to be built again
-first (:doc:`clean_build`).
+first (:doc:`clean_build`). A probe on top-22's routed database, rebuilt in that run (the
+first ECO pass's edits, only the changed cells' nets and those of abutting cells cleared, 2,888
+nets, and five retries allowed), was meant to meet the stop that top-22's first ECO trial met;
+it ended its first routing iteration with 12,692 violations and no DRT-1231, so the retry was
+not exercised, and it was stopped there to land.
 
 Decision. Top-22-touch4 is the top's final database (flow/edb_top/top.mk, the sign-off
 configuration, the pin orders and every check that reads the final database): its hold and
