@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``edb_top`` is one egress port group, delivered as a hard block 888.300 um wide and
-154.440 um high. Its north edge takes the cell bus from the egress pipeline, its south edge
+169.290 um high. Its north edge takes the cell bus from the egress pipeline, its south edge
 carries the eight lanes' words to the MAC and takes the MAC's credits, and its west edge
 joins the register ring and the test controller. Inside it, eight copies of the hardened
 lane ``edb_lane`` stand in one row along the south edge, lane 0 at the west. The chip holds

@@ -159,7 +159,8 @@ decision. They are exact copies of the lane's state, shifted in time by the writ
 A word therefore becomes readable in the cycle after its row's staging drain step is
 counted. The first word of a cell accepted in cycle c can be read by a decision in cycle
 c + 2. A lane is empty when its T is zero. The lane-empty status bit of lane l is that
-condition, carried to the ring clock domain through a two-flop synchronizer.
+condition, registered once in the core domain and carried to the ring clock domain through a
+two-flop synchronizer that no reset clears.
 
 Calendar and read decision
 --------------------------
@@ -248,7 +249,8 @@ The active configuration holds an injection lane mask and two bit positions, A a
 positions A and B of its row-0 entry inverted as the entry is written into the FIFO, and
 the top then clears lane l's bit. A position of 144 or more inverts nothing, so one
 injection inverts one bit when B is 144 or more, and none when A equals B. The mask arms
-only through a swap, and stays armed until used or cleared by a core reset. A lane that takes
+only through a swap, and a lane stays armed until it is used, a later swap loads the shadow's
+mask in its place, or a core reset clears it. A lane that takes
 its armed cell in the cycle of a swap load is armed again by that load, so two armed cells
 can follow each other closely. Each keeps the positions that were active when it was taken.
 
@@ -285,8 +287,8 @@ numbering of its groups are described in the Integration notes, section Register
 
 A group whose ring reset is in force drops every frame that reaches it. This holds for
 requests for later groups and responses from earlier groups as well as for its own requests.
-It executes none of them and sends nothing in their place. A frame that it received before its
-synchronized reset arrived leaves as usual.
+It executes none of them and sends nothing in their place. A frame that it received in the ring
+cycle before its synchronized reset arrived still leaves, in the first ring cycle of the reset.
 
 The ring controller must take a request as lost when its response has not come back one round
 trip after the request left, counting the ring cycles of the controller's own registers, and
@@ -354,7 +356,7 @@ acknowledge as seen in the ring domain (``SWAP[1]``) is high, is refused with an
 
 The ECC counters count to 65535 and stop. They are cleared by a core reset only. The ring
 domain reads a snapshot of them, renewed by a free-running four-phase handshake, so a read
-returns values at most a few ring cycles old.
+returns values at most 12 ring cycles old, the first read after a reset of either domain included.
 
 Lane map
 --------
@@ -407,7 +409,8 @@ synchronized reset every ``mac_word`` field is zero, and words read before the r
 not yet left are discarded. A pending swap request is completed after the reset, at the next slot 63.
 
 A ring reset alone clears the ring node, the swap request and the ring side of the
-handshakes, drives ``ring_out_valid`` low and ignores ``ring_in_valid`` while it lasts. The
+handshakes, ignores ``ring_in_valid`` while it lasts, and drives ``ring_out_valid`` low from its
+second ring cycle. The
 shadow registers, the active configuration and all traffic are not touched. Frames that reach
 the node meanwhile are lost, whichever group they are for (see Register ring).
 
