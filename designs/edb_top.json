@@ -84,7 +84,7 @@
       "+test=ecc",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ecc_reset,ring_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=ring_retry",
       "+test=cases +cases=basic,filler,inject,mixed,swap_keep"
     ],

@@ -289,13 +289,18 @@ A group whose ring reset is in force drops every frame that reaches it. This hol
 requests for later groups and responses from earlier groups as well as for its own requests.
 It executes none of them and sends nothing in their place. A frame that it received in the ring
 cycle before its synchronized reset arrived still leaves, in the first ring cycle of the reset.
+After the synchronized reset ends, the group stays in this state until the ring side of the ECC
+snapshot handshake has copied its first snapshot, four ring cycles later, so that a group takes
+frames again from the sixth or seventh ring cycle after the one in which ``ring_rst_n`` rose.
+The same holds after power-up.
 
 The ring controller must take a request as lost when its response has not come back one round
 trip after the request left, counting the ring cycles of the controller's own registers, and
 must then send the request again. No response can come back later than that, so a re-issued
-request never meets the response of an earlier try. A reset that lasts longer than one round
-trip loses the next try as well, and the controller sends the request again after every round
-trip until it gets a response. Responses carry no group number, so a controller that keeps
+request never meets the response of an earlier try. When a group drops frames for longer
+than one round trip, from its synchronized reset until it takes frames again, the next try is
+lost as well, and the controller sends the request again after every round trip until it gets
+a response. Responses carry no group number, so a controller that keeps
 several requests in flight matches each response to its request by the ring cycle in which it
 returns.
 
@@ -410,7 +415,10 @@ not yet left are discarded. A pending swap request is completed after the reset,
 
 A ring reset alone clears the ring node, the swap request and the ring side of the
 handshakes, ignores ``ring_in_valid`` while it lasts, and drives ``ring_out_valid`` low from its
-second ring cycle. The
+second ring cycle. The node stays in reset until the first ECC snapshot copy after the reset, and
+takes frames again from the sixth or seventh ring cycle after ``ring_rst_n`` rises (see Register
+ring). That copy needs the core side of the handshake, so ``core_clk`` must run for the node to
+leave its reset, with or without a core reset in force. The
 shadow registers, the active configuration and all traffic are not touched. Frames that reach
 the node meanwhile are lost, whichever group they are for (see Register ring).
 

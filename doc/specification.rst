@@ -167,7 +167,9 @@ until the next swap loads a lane map. A swap that was pending completes at the n
 
 A ring reset alone clears the ring node, the swap request and the ring side of the
 handshakes. It keeps the shadow configuration and leaves the active configuration and the
-traffic untouched. A swap that the core has not yet loaded is cancelled, because the core
+traffic untouched. The ring node stays in reset after the synchronized ring reset ends, until
+the ring side has copied its first ECC snapshot, so that every ECC read that it answers returns
+a snapshot taken since the reset (Interface, section Resets). A swap that the core has not yet loaded is cancelled, because the core
 loads only while the synchronized request is still high at the end of slot 63.
 
 No port accepts a transfer while the logic behind it is in reset. ``cell_ready`` is low, a

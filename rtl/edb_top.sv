@@ -60,6 +60,7 @@ module edb_top
   logic                                   ecc_ack;
   logic [LANES-1:0][2*ECC_COUNT_BITS-1:0] ecc_snapshot;
   logic [LANES-1:0][2*ECC_COUNT_BITS-1:0] ecc_status;
+  logic                                   ecc_copied;
   logic [LANES-1:0]                       empty;
   logic [LANES-1:0]                       empty_status;
 
@@ -137,7 +138,8 @@ module edb_top
     .swap_request  (swap_request),
     .swap_ack      (swap_ack),
     .empty_status  (empty_status),
-    .ecc_status    (ecc_status)
+    .ecc_status    (ecc_status),
+    .ecc_copied    (ecc_copied)
   );
 
   edb_top_shadow u_shadow (
@@ -177,6 +179,7 @@ module edb_top
     .ecc_snapshot(ecc_snapshot),
     .ecc_ack     (ecc_ack),
     .ecc_request (ecc_request),
+    .ecc_copied  (ecc_copied),
     .empty_status(empty_status),
     .ecc_status  (ecc_status)
   );

@@ -22,13 +22,15 @@ module edb_top_ring
   output logic                                   swap_request,
   input  logic                                   swap_ack,
   input  logic [LANES-1:0]                       empty_status,
-  input  logic [LANES-1:0][2*ECC_COUNT_BITS-1:0] ecc_status
+  input  logic [LANES-1:0][2*ECC_COUNT_BITS-1:0] ecc_status,
+  input  logic                                   ecc_copied
 );
 
   logic [5:0]  hop;
   logic [1:0]  op;
   logic [7:0]  address;
   logic [31:0] data;
+  logic        node_rst;
   logic        request;
   logic        execute;
   logic        write;
@@ -58,7 +60,13 @@ module edb_top_ring
   assign address = ring_in_data[39:32];
   assign data = ring_in_data[31:0];
 
-  assign request = ring_in_valid && !rst && (op == OP_READ || op == OP_WRITE);
+  // The node stays in its reset state after the synchronized reset until the first ECC status
+  // copy after it, so that every ECC read that it answers returns a snapshot taken since the reset.
+  // Every other value that it returns is a ring-domain register, or a synchronizer that settles
+  // within that time.
+  assign node_rst = rst || !ecc_copied;
+
+  assign request = ring_in_valid && !node_rst && (op == OP_READ || op == OP_WRITE);
   assign execute = request && (hop == 6'd0);
   assign write = op == OP_WRITE;
 
@@ -167,7 +175,7 @@ module edb_top_ring
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !ring_in_valid) begin
+    if (node_rst || !ring_in_valid) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin

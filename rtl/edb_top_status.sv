@@ -10,6 +10,7 @@ module edb_top_status
   input  logic [LANES-1:0][2*ECC_COUNT_BITS-1:0] ecc_snapshot,
   input  logic                                   ecc_ack,
   output logic                                   ecc_request,
+  output logic                                   ecc_copied,
   output logic [LANES-1:0]                       empty_status,
   output logic [LANES-1:0][2*ECC_COUNT_BITS-1:0] ecc_status
 );
@@ -55,6 +56,16 @@ module edb_top_status
 
   always_ff @(posedge copy_clk) begin
     ecc_status <= ecc_snapshot;
+  end
+
+  // Mark the first copy after the reset: until then ecc_status holds its power-up contents or
+  // a copy from before the reset, and the ring node answers no frame
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_copied <= 1'b0;
+    end else if (ecc_request && ecc_ack_sync) begin
+      ecc_copied <= 1'b1;
+    end
   end
 
 endmodule

@@ -44,6 +44,11 @@ module edb_ring_agent (
   int swap_state = IDLE;
   longint frames_checked = 0;
 
+  // The node drops every frame sent less than this many ring cycles after the pin rises, and may
+  // drop the one sent in that cycle, since it waits for the reset synchronizer and then for its
+  // first ECC status copy
+  localparam int HOLD_AFTER_RISE = 6;
+
   // Ring reset control
   logic reset_request = 1'b1;
   longint reset_at_ps = -1;
@@ -66,7 +71,7 @@ module edb_ring_agent (
   function automatic void drop_allowed_check(longint id);
     longint sent;
     sent = sent_cycle[id];
-    if (sent < fall_cycle + 2 || (rise_cycle >= 0 && sent > rise_cycle + 2) || answered_since_rise) begin
+    if (sent < fall_cycle + 2 || (rise_cycle >= 0 && sent > rise_cycle + HOLD_AFTER_RISE) || answered_since_rise) begin
       fail($sformatf("ring frame %012h sent in ring cycle %0d got no response", last_frame, sent));
     end
   endfunction
@@ -135,7 +140,8 @@ module edb_ring_agent (
     got = ring_out_data;
     if (cycle < fall_cycle + 4 && rise_cycle < 0) return;
     if (!ring_out_valid && ring_out_data != '0) fail($sformatf("ring_out_data %012h while not valid", ring_out_data));
-    if (ring_out_valid && cycle >= fall_cycle + 4 && (rise_cycle < fall_cycle || cycle <= rise_cycle + 1)) begin
+    if (ring_out_valid && cycle >= fall_cycle + 4 &&
+        (rise_cycle < fall_cycle || cycle < rise_cycle + HOLD_AFTER_RISE)) begin
       fail("ring_out_valid high while the ring reset is in force");
     end
 
@@ -152,7 +158,7 @@ module edb_ring_agent (
       return;
     end
 
-    if (last_sent >= fall_cycle + 3 && rise_cycle >= fall_cycle && last_sent <= rise_cycle + 1) begin
+    if (last_sent >= fall_cycle + 3 && rise_cycle >= fall_cycle && last_sent < rise_cycle + HOLD_AFTER_RISE) begin
       fail($sformatf("ring frame sent in ring cycle %0d answered although the ring reset was in force", last_sent));
     end
     if (rise_cycle >= fall_cycle && last_sent > rise_cycle) answered_since_rise = 1'b1;
@@ -280,6 +286,11 @@ module edb_ring_agent (
     longint id;
     for (int a = 0; a <= 80; a++) post(make_frame(0, OP_READ, 8'(a), 32'd0), id);
     flush();
+  endtask
+
+  // Wait until a frame posted now is sent after the node has left its reset
+  task automatic wait_release();
+    while (rise_cycle < fall_cycle || ring_cycle < rise_cycle + HOLD_AFTER_RISE) @(posedge ring_clk);
   endtask
 
   task automatic reset_pulse(input int length, input longint at_ps = -1);

@@ -316,6 +316,9 @@ module edb_tb;
     wait_core(7);
     core_reset_request = 1'b0;
     wait_ring(4);
+
+    // hold the first frame until the ring node takes frames
+    ring.wait_release();
     note("resets released");
     latency_armed = 1'b1;
   endtask
@@ -386,10 +389,12 @@ module edb_tb;
     logic error;
     int tries;
     tries = 0;
+
+    // Send a read again when the ring node drops it, still held after a ring reset
     do begin
       ring.read(ADDR_SWAP, data, error);
       tries++;
-    end while (data[1:0] != 2'b00 && tries < 200);
+    end while ((error || data[1:0] != 2'b00) && tries < 200);
     if (data[1:0] != 2'b00) fail("SWAP did not return to 0");
   endtask
 
@@ -847,7 +852,8 @@ module edb_tb;
     ring.swap_state = 0;
     if (core_cycle + 20 > load) fail("bench: ring reset came too late to cancel the swap");
     for (int i = 1; i <= 4; i++) begin
-      ring.post(make_frame(0, OP_WRITE, ADDR_CAL + 8'(8 + i), 32'h0000_000b), id, rise + i);
+      ring.post(make_frame(0, OP_WRITE, ADDR_CAL + 8'(8 + i), 32'h0000_000b), id,
+                rise + ring.HOLD_AFTER_RISE - 2 + i);
     end
     ring.flush();
     ring.read_shadow();
@@ -1289,6 +1295,7 @@ module edb_tb;
     longint id;
     longint rise;
     longint fall;
+    longint first;
     min_words = 8000;
     min_frames = 150;
     cfg = workload_config();
@@ -1298,17 +1305,20 @@ module edb_tb;
     feed_ordered = 1'b1;
     wait_core(500);
 
-    // accesses up to the reset, one frame while it is in force, and a stream after it
+    // Accesses up to the reset, one frame while it is in force, and a stream from the ring cycle
+    // before the node can take frames again, so that its second frame comes in the first ring
+    // cycle in which the node can.
     for (int i = 0; i < 6; i++) ring.post(make_frame(0, OP_READ, 8'(i), 32'd0), id);
     ring.flush();
     ring_reset_pulse(6, rise);
     fall = ring.fall_cycle;
+    first = rise + ring.HOLD_AFTER_RISE;
     ring.post(make_frame(0, OP_WRITE, ADDR_CAL, 32'h0000_0000), id, fall + 4);
-    ring.post(make_frame(0, OP_WRITE, ADDR_PACE + 8'd7, 32'h0000_1001), id, rise + 1);
-    ring.post(make_frame(0, OP_WRITE, ADDR_PACE + 8'd7, 32'h0000_2002), id, rise + 2);
-    ring.post(make_frame(0, OP_WRITE, ADDR_PACE + 8'd7, 32'h0000_3003), id, rise + 3);
-    ring.post(make_frame(0, OP_READ, ADDR_PACE + 8'd7, 32'h0), id, rise + 4);
-    ring.post(make_frame(0, OP_READ, ADDR_CAL, 32'h0), id, rise + 5);
+    ring.post(make_frame(0, OP_WRITE, ADDR_PACE + 8'd7, 32'h0000_1001), id, first - 1);
+    ring.post(make_frame(0, OP_WRITE, ADDR_PACE + 8'd7, 32'h0000_2002), id, first);
+    ring.post(make_frame(0, OP_WRITE, ADDR_PACE + 8'd7, 32'h0000_3003), id, first + 1);
+    ring.post(make_frame(0, OP_READ, ADDR_PACE + 8'd7, 32'h0), id, first + 2);
+    ring.post(make_frame(0, OP_READ, ADDR_CAL, 32'h0), id, first + 3);
     ring.flush();
     ring.read_shadow();
     check_empty(8'h00);
@@ -1321,6 +1331,143 @@ module edb_tb;
     stop_feed();
     drain();
     check_empty(8'hff);
+  endtask
+
+  // ECC status from the first ring cycle after a reset
+
+  localparam int ECC_READS = 24;
+
+  // Read ECC[l] in every ring cycle from the pin's rise on, l stepping through the lanes. Every
+  // answer must give the counts of the words seen so far, and every read sent after the node's
+  // hold must be answered.
+  task automatic read_ecc_from_rise(input longint rise, input string label);
+    longint id [ECC_READS];
+    longint sent;
+    longint first_answered;
+    int lane;
+    int answered;
+    frame_t got;
+    logic [31:0] want;
+    logic [31:0] first_value;
+    string early;
+    string wrong;
+
+    // queue one read a ring cycle from the rise on
+    if (ring_cycle >= rise) fail($sformatf("bench: %s reads queued after the rise in ring cycle %0d", label, rise));
+    for (int i = 0; i < ECC_READS; i++) begin
+      ring.post(make_frame(0, OP_READ, ADDR_ECC + 8'(i % LANES), 32'd0), id[i], rise);
+    end
+    ring.flush();
+
+    // compare each answer with the counts
+    first_answered = -1;
+    answered = 0;
+    early = "";
+    wrong = "";
+    for (int i = 0; i < ECC_READS; i++) begin
+      sent = ring.sent_cycle[id[i]];
+      lane = i % LANES;
+      got = ring.response[id[i]];
+      want = {16'(model.uncorrectable_count[lane]), 16'(model.corrected_count[lane])};
+      if (sent != rise + i) begin
+        fail($sformatf("bench: %s read %0d sent in ring cycle %0d, not %0d", label, i, sent, rise + i));
+      end
+      if (ring.dropped[id[i]]) begin
+        if (sent > rise + ring.HOLD_AFTER_RISE) begin
+          fail($sformatf("%s: ECC[%0d] read sent %0d ring cycles after the rise got no response", label, lane,
+                         sent - rise));
+        end
+        continue;
+      end
+      answered++;
+      if (first_answered < 0) begin
+        first_answered = sent;
+        first_value = got[31:0];
+      end
+      if (sent < rise + ring.HOLD_AFTER_RISE) early = {early, $sformatf(" %0d", sent - rise)};
+      if (got[42] || got[31:0] != want) begin
+        if (wrong != "") wrong = {wrong, ","};
+        wrong = {wrong, $sformatf(" ECC[%0d] at %0d read %08h for %08h", lane, sent - rise, got[31:0], want)};
+        if (got[42]) wrong = {wrong, " with an error"};
+      end
+    end
+
+    // report stale answers once for each reset
+    if (early != "") begin
+      fail($sformatf("%s: reads sent%s ring cycles after the rise answered before the first status copy", label,
+                     early));
+    end
+    if (wrong != "") fail($sformatf("%s: wrong counts, by ring cycles after the rise:%s", label, wrong));
+    if (answered == 0) begin
+      fail($sformatf("%s: none of %0d ECC reads answered", label, ECC_READS));
+    end else begin
+      note($sformatf("%s: %0d of %0d ECC reads answered, the first one sent %0d ring cycles after the rise reads %08h",
+                     label, answered, ECC_READS, first_answered - rise, first_value));
+    end
+  endtask
+
+  // The ring side's copy of the ECC counters has no reset. The ring node must answer no read
+  // before its first copy after power-up or after a ring reset alone, during which the counts
+  // change here.
+  task automatic test_ecc_reset();
+    config_t cfg;
+    longint rise;
+    logic counted;
+    int lengths [5];
+    int positions [5];
+    min_words = 40;
+    min_frames = 200;
+    if (ring.rise_cycle >= 0) begin
+      fail("bench: ecc_reset must be the first test of a run, since it releases the resets itself");
+      return;
+    end
+
+    // release the core reset first, then the ring reset with a read in every ring cycle
+    wait_core(40);
+    core_reset_request = 1'b0;
+    wait_ring(3);
+    rise = ring_cycle + 1;
+    ring.reset_request = 1'b0;
+    note($sformatf("core reset pin released, ring reset pin released in ring cycle %0d", rise));
+    latency_armed = 1'b1;
+    read_ecc_from_rise(rise, "power-up");
+
+    // configure one port of eight lanes, read whenever it holds words
+    cfg = '0;
+    cfg.map[0] = 32'h0000_0007;
+    cfg.pace[0] = 32'h0010_ffff;
+    calendar_all(cfg, 8'hff);
+    ring.write_config(cfg);
+    swap();
+
+    lengths = '{24, 47, 31, 38, 26};
+    positions = '{42, 131, 7, 140, 99};
+    for (int k = 0; k < 5; k++) begin
+      // arm every lane with one flipped bit
+      cfg.inject = {8'd0, 8'd255, 8'(positions[k]), 8'hff};
+      ring.write_config(cfg);
+      swap();
+
+      // send the armed cell while the ring reset is in force
+      ring_reset_pulse(lengths[k], rise);
+      wait_ring(2);
+      source.push(make_cell(0, 1'b1, 1'b1, 128, random_data()));
+
+      // wait until its flipped words are counted, well before the rise
+      do begin
+        @(posedge core_clk);
+        counted = 1'b1;
+        for (int l = 0; l < LANES; l++) if (model.corrected_count[l] != k + 1) counted = 1'b0;
+      end while (!counted && ring_cycle < rise - 2);
+      for (int l = 0; l < LANES; l++) begin
+        if (model.corrected_count[l] != k + 1 || model.uncorrectable_count[l] != 0) begin
+          fail($sformatf("bench: lane %0d counted %0d corrected and %0d uncorrectable words before the rise, not %0d",
+                         l, model.corrected_count[l], model.uncorrectable_count[l], k + 1));
+        end
+      end
+      read_ecc_from_rise(rise, $sformatf("ring reset %0d of %0d ring cycles", k + 1, lengths[k]));
+    end
+    drain();
   endtask
 
   // Ring controller on the modelled chain. Every group forwards a frame one ring cycle after it
@@ -1617,12 +1764,25 @@ module edb_tb;
     note($sformatf("case %s done", name));
   endtask
 
+  // Split a list of names at its commas
+  function automatic void names_of(string list, ref string names [$]);
+    string name;
+    names.delete();
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (name != "") names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, list.substr(i, i)};
+      end
+    end
+  endfunction
+
   task automatic test_cases();
     string directory;
     string list;
-    string name;
-    int index;
-    int done;
+    string names [$];
     longint rise;
     min_words = 500;
     directory = "tests/cases";
@@ -1633,19 +1793,10 @@ module edb_tb;
       return;
     end
     source.ordered = 1'b1;
-    index = 0;
-    done = 0;
-    while (index < list.len()) begin
-      name = "";
-      while (index < list.len() && list[index] != ",") begin
-        name = {name, list.substr(index, index)};
-        index++;
-      end
-      index++;
-      if (name == "") continue;
-
+    names_of(list, names);
+    foreach (names[i]) begin
       // every case starts from reset with a zero shadow
-      if (done > 0) begin
+      if (i > 0) begin
         mac.stopped = '0;
         core_reset_pulse(12);
         ring_reset_pulse(5, rise);
@@ -1654,13 +1805,14 @@ module edb_tb;
         poll_swap_idle();
       end
       ring.write_config('0, 1'b1);
-      run_case(directory, name);
-      done++;
+      run_case(directory, names[i]);
     end
   endtask
 
   initial begin
+    string tests [$];
     void'($value$plusargs("test=%s", test_name));
+    names_of(test_name, tests);
     trace = $test$plusargs("trace");
     note($sformatf("test %s, core period %0d ps, STAGE_DEPTH %0d", test_name, core_period_ps, DEPTH));
     void'($value$plusargs("misalign_lane=%d", misalign_lane));
@@ -1670,22 +1822,29 @@ module edb_tb;
     fork
       feeder();
     join_none
-    start_run();
-    case (test_name)
-      "workload": test_workload();
-      "pacing": test_pacing();
-      "calendar": test_calendar();
-      "swap": test_swap();
-      "credits": test_credits();
-      "rates": test_rates();
-      "ecc": test_ecc();
-      "ring": test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "ring_retry": test_ring_retry();
-      "cases": test_cases();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run the tests in the order named. The ECC reset test releases the resets itself.
+    if (tests.size() == 0 || tests[0] != "ecc_reset") start_run();
+    foreach (tests[i]) begin
+      if (tests.size() > 1) note($sformatf("test %s starts", tests[i]));
+      case (tests[i])
+        "workload": test_workload();
+        "pacing": test_pacing();
+        "calendar": test_calendar();
+        "swap": test_swap();
+        "credits": test_credits();
+        "rates": test_rates();
+        "ecc": test_ecc();
+        "ring": test_ring();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "ring_retry": test_ring_retry();
+        "ecc_reset": test_ecc_reset();
+        "cases": test_cases();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
+    if (tests.size() == 0) fail("no test named (+test=NAME,NAME)");
     finish_run();
   end
 
