@@ -24,7 +24,11 @@ set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 
 # The top's registers drive the other north inputs in this mode too, on the same clock tree,
-# and hold them for 60 ps after the clock as in the functional mode.
+# and hold them for 60 ps after the clock as in the functional mode. core_rst is the exception:
+# with test_mode at 1 it is the core_rst_n pin through the test-mode multiplexer of the top's
+# reset synchronizer, not a register. Its budget still holds, because the tester holds the reset
+# pins steady through shift, and the top's timing checks that path against the lane's own hold
+# arc of core_rst.
 set north_inputs [get_ports {bus_data[*] bus_start bus_end bus_bytes[*] lane_take lane_width[*] lane_index[*] rd_en core_rst inj_en inj_pos_a[*] inj_pos_b[*]}]
 set_input_delay {*}$outside -min 60 $north_inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
