@@ -153,8 +153,10 @@ two halves meet with no time left for the wire between groups, so that wire and 
 the ring clock between the groups are paid from the slack at both ends. In run top-11 that is
 1,552.0 ps at ``ring_out`` and 350.4 ps at ``ring_in``, at SS.
 
-A node in ring reset loses the frames that reach it. The rule by which the ring controller
-recovers from that loss is given in Interface, section Register ring.
+A node loses the frames that reach it in ring reset and until it takes frames again, six or
+seven ring cycles after its pin rises. It needs ``core_clk`` running to leave its reset. The
+rule by which the ring controller recovers from that loss is given in Interface, section
+Register ring.
 
 Scan and test pins
 ------------------
@@ -352,7 +354,8 @@ Known limits
 * A single-lane port accepts a second full cell only ``16 - STAGE_DEPTH`` cycles after the
   first, 4 cycles at the built depth of 12. ``cell_ready`` enforces the spacing, so a source
   that follows ``cell_ready`` loses no cell.
-* A node in ring reset loses the frames that reach it (see Register ring).
+* A node in ring reset, and for six or seven ring cycles after its pin rises, loses the
+  frames that reach it (see Register ring).
 * The ECC counters stop at 65535 and are cleared only by a core reset.
 * The shadow registers are undefined after power-up until written.
 * The three SPEF files of a level are the same extraction, so corner-specific wire

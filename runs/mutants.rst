@@ -102,3 +102,37 @@ Results
 The lane check was not repeated after this change. Its draw does not depend on the bench,
 and the new fills only add failures. The verdicts on survivors 15, 25 and 92 come from
 reading the RTL. No proof was run beyond the check's own, which left them undecided.
+
+After the ring node change
+--------------------------
+
+The ring node now stays in reset until its first ECC status copy (commit 5ce5efc, found by the
+bench's new ``ecc_reset`` test, which runs with ``ring_reset`` in one entry of the design file).
+The change alters the top's RTL, so the top's draw changed, and ``make mutants-top`` ran again
+on that commit. It passed at 29 of 30 (two more proved equivalent) and 19 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Status
+     - Test, or why no test at the ports can catch it
+   * - top 25
+     - ``rtl/lib/edb_sync.sv:16``, ``ecc_ack`` inverted into the ring's first synchronizer
+       flop
+     - caught
+     - ``ecc_reset``: the ring side's first copy after a reset now lets the node take frames,
+       and with the acknowledge inverted the first answered reads are wrong
+   * - top 15
+     - ``rtl/edb_lane_column.sv:58``, a ``width`` compare inverted in lane 1's ``choose``
+     - survives
+     - as above
+   * - top 93
+     - ``rtl/edb_top_ecc.sv:37``, bit 15 of the corrected count stuck at 0 in its increment
+     - survives
+     - the former survivor 92, renumbered by the new draw; as above
+
+The lane's draw does not include the top's modules that changed, and the lane check was not
+run again.
+
