@@ -133,6 +133,6 @@ on that commit. It passed at 29 of 30 (two more proved equivalent) and 19 of 20.
      - survives
      - the former survivor 92, renumbered by the new draw; as above
 
-The lane's draw does not include the top's modules that changed, and the lane check was not
-run again.
+The lane's whole sign-off after the change (lane-11, ``runs/excerpts/lane11_signoff.txt``) ran
+the lane's check again: it passed, with lane survivor 11 as before.
 

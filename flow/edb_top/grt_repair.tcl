@@ -19,6 +19,24 @@ proc edb_route {args} {
   global_route {*}$args -allow_congestion -congestion_iterations $::env(EDB_GRT_INCREMENTAL_ITERATIONS) -verbose
 }
 
+# Legalise with the broadcast repeaters free to move.
+# They stand FIRM over their lanes' pins, and repair resizes them in place: on top-23 two grew
+# into their neighbours, which detailed_placement then could not move (DPL-0033).
+proc edb_legalise {} {
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match u_trunk* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      lappend released $inst
+    }
+  }
+  detailed_placement
+  foreach inst $released {
+    $inst setPlacementStatus FIRM
+  }
+  puts "Legalised with [llength $released] broadcast repeaters free to move"
+}
+
 if {!$::env(EDB_GRT_REPAIR)} {
   puts "Global routes passed on without repair (EDB_GRT_REPAIR is 0)"
 } else {
@@ -31,7 +49,7 @@ if {!$::env(EDB_GRT_REPAIR)} {
   # Repair slew, capacitance and fanout on the global routes
   repair_design_helper
   edb_route -start_incremental
-  detailed_placement
+  edb_legalise
   edb_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
   # Repair setup and hold on the global routes, with the hold buffers freed as after the tree
@@ -50,7 +68,7 @@ if {!$::env(EDB_GRT_REPAIR)} {
     repair_timing_helper -hold -max_buffer_percent $::env(EDB_GRT_HOLD_BUFFER_PERCENT)
   }
   edb_route -start_incremental
-  detailed_placement
+  edb_legalise
   edb_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
   check_placement -verbose
 
