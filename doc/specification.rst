@@ -630,4 +630,6 @@ RTL freeze
 The RTL is frozen at commit 7764cf9, in which the landing clock gate opens on ``cell_valid``
 alone. Every later change to ``rtl/`` must name the report line, review finding or failing test
 that asks for it, in its commit message and in the run record that it affects. The
-simulation-only checks in ``rtl/`` follow the same rule.
+simulation-only checks in ``rtl/`` follow the same rule. One change has followed: at commit 5ce5efc the ring node stays in
+reset until its first ECC status copy, for the bench's failing ``ecc_reset`` test (run record
+top-23).

@@ -493,3 +493,36 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - stopped at 40% of the first iteration
      - 10 buffer swaps, 6 hold cells, 2 resized cells (try 4)
      - :doc:`top_eco22`
+   * - lane-11
+     - edb_lane
+     - 5ce5efc to 3dafeb3 (the lane's sources as at 5c9d951), rebuilt in an empty build folder on another machine
+     - routed, ECO, whole sign-off: SIGNOFF PASS (29), every figure equal to lane-10's; detailed routing 12,746 and 4,091 violations after the first two passes (lane-10: 16,205 and 4,363)
+     - +4.14 (sign-off, SS)
+     - 0 (sign-off)
+     - +3.15 (sign-off, FF)
+     - 0
+     - 0 router violations after the ECO
+     - 21,070 after synthesis; 3,621.4 um2
+     - :doc:`top_route23`
+   * - top-23
+     - edb_top
+     - 3dafeb3 (the ring node held until its first ECC status copy, 5ce5efc; repair legalised with the broadcast repeaters free)
+     - routed, whole sign-off (SIGNOFF FAIL, 26 passed; clocks, electrical fail, slack open)
+     - -12.91 (tree), -111.3 (global routes after the balance), -74.82 (after repair), -134.48 (final report), -119.3 (sign-off, SS)
+     - -7,069 (after the balance), -1,420 (after repair), -7,014 (final report)
+     - -13.03 (tree), -27.8 (after repair), -34.8 (sign-off, SS func), -40.5 (sign-off, FF shift)
+     - 0
+     - 0 after detailed routing (14 passes, 55 minutes); deck passes
+     - 20,865 after synthesis; 5,536.8 um2
+     - :doc:`top_route23`
+   * - top-23-eco
+     - edb_top
+     - 3dafeb3
+     - ``make top-eco`` on top-23 (every net routed again); repair done in its session, detailed routing stopped at 60% of the first pass (9,295 violations) to end the session
+     - -9.22 (session, after repair)
+     - not read
+     - -35.70 (session, after repair)
+     - not read
+     - not routed
+     - 2,690 cells new, resized or moved
+     - :doc:`top_route23`

@@ -21,10 +21,28 @@ lane of run lane-6 after its ECO, with fill in grey.
 
 ## State
 
-The RTL is frozen at commit 7764cf9 (Specification, section RTL freeze). The lane is signed
-off: run lane-9, the lane built again from its sources in an empty build folder, passes its
-whole sign-off (SIGNOFF PASS, 29 checks) with the same figures as lane-8 (setup +4.14 ps, hold
-+3.15 ps). The top is not signed off.
+The RTL is frozen at commit 7764cf9 (Specification, section RTL freeze), with one change
+since: at commit 5ce5efc the ring node stays in reset until its first ECC status copy after a
+reset, so that no `ECC[l]` read returns the copy's power-up contents or a count from before a
+ring reset (the bench's `ecc_reset` test, which failed before it). The lane's RTL is unchanged.
+The lane is signed off: run lane-11, the lane built again from its sources in an empty build
+folder on another machine, passes its whole sign-off (SIGNOFF PASS, 29 checks) with the same
+figures as lane-8 to lane-10 (setup +4.14 ps, hold +3.15 ps). The top is not signed off.
+
+Run top-23 (`runs/top_route23.rst`, picture `runs/top23_routed.png`) is the top built from the
+changed RTL. It routed with no violation, and its whole sign-off ended SIGNOFF FAIL, 26 passed:
+every check that bears on the change passes (bench, coverage, gatesim, equiv, crossings,
+mutants, lvs, drc), while setup misses by 119.3 ps at SS (256 endpoints, the cell bus inputs
+into the occupancy counters), hold by 40.5 ps at most, port register skew reads 68.9 ps against
+44.45 ps, and six slew and one capacitance limit are missed. Its clock balance on the global
+routes stands 77 ps later than top-22's, and its repair there ended at -74.8 ps against
+top-22's -1.9 ps; the frozen RTL, built on the same machine, gave top-22's figures again. The
+first ECO pass on top-23 was stopped in its detailed routing.
+
+The rest of this section, the picture and the table's top figures describe top-22 and the ECO
+passes on it, built from the frozen RTL before commit 5ce5efc. Those passes last ran at commit
+9bd11a5; `make top-final` applies them to the top that the current sources build, which is
+top-23, and that has not been run.
 
 Run top-22 (`runs/top_route22.rst`) cuts the rows under the band above the lanes, clocks the
 lane-side registers through repeaters, and lets the flow repair hold between the two clocks,
@@ -66,7 +84,7 @@ listed in `runs/index.rst`.
 | Lane port register skew | 44.45 ps (5%) | 39.56 ps at SS | lane-6 ECO 3 sign-off, 59e4423 |
 | Lane power at TT (workload) | none | 34.72 mW | lane-6 ECO 3 sign-off, 59e4423 |
 | Lane DRC, LVS, equivalence, gate-level bench | pass | all pass | lane-6 ECO 3 sign-off, 59e4423 |
-| Whole sign-off of the lane | SIGNOFF PASS | lane-9 (rebuilt from the sources): SIGNOFF PASS, 29 passed, the same figures as lane-8; lane-8: SIGNOFF PASS, 29 passed, goals (die area 8,925.1 um2 against 8,926) and record included, after the bench's new figures were recorded with `--only lock,design,bench --record` | lane-9, bc79386; lane-8, 7c6c144 |
+| Whole sign-off of the lane | SIGNOFF PASS | lane-11 (rebuilt on another machine, after the ring node change, which leaves the lane's sources as they were): SIGNOFF PASS, 29 passed, the same figures (`runs/excerpts/lane11_signoff.txt`); lane-9 (rebuilt from the sources): SIGNOFF PASS, 29 passed, the same figures as lane-8; lane-8: SIGNOFF PASS, 29 passed, goals (die area 8,925.1 um2 against 8,926) and record included, after the bench's new figures were recorded with `--only lock,design,bench --record` | lane-11, 3dafeb3; lane-9, bc79386; lane-8, 7c6c144 |
 | Top setup and hold after the clock tree | 0 ps | top-22: -5.66 ps and -14.59 ps; top-20: -22.1 ps and -38.6 ps (flow's estimate, placement wires) | top-22, bc79386; top-20, f9bb96c |
 | Top setup and hold on the global routes, no repair | 0 ps | M2-M7: -400.3 ps and -171.9 ps, TNS -76,665 ps; M2-M8: -229.8 ps and -84.2 ps, TNS -12,433 ps; after repair (trial, M2-M8): -121.9 ps and -39.6 ps | top-8, 79ce3ad and 8e7cf64 |
 | Top setup and hold on the global routes after the clock balance and setup repair | 0 ps | top-10: balance -305.2 ps and -33.5 ps (TNS -49,595 ps), after setup repair -78.6 ps and -63.2 ps (TNS -520 ps), no hold repair | top-10, dd381ac |
@@ -75,21 +93,29 @@ listed in `runs/index.rst`.
 | Top setup on the global routes after repair | within about 30 ps of 0 before detailed routing | top-22: -1.91 ps, TNS -1.91 ps, hold -18.8 ps (the setup pass reached +10.5 ps against its 40 ps margin); top-20: -6.1 ps, hold -52.1 ps | top-22, bc79386; top-20, f9bb96c |
 | Top setup and hold, extracted (sign-off) | 0 ps | top-22-touch4 (final): setup passes at TT and FF in both modes and at SS in shift mode; -3.1 ps at SS in func mode on one endpoint (`cell_bytes[0]` into the landing register). Hold -3.0 ps at SS in func mode (`mac_credit[1]` into lane 1's credit register), -7.5 ps at SS in shift mode (2 endpoints), -0.8 ps at FF in shift mode (2 endpoints, into `u_active.port_lanes[46]`); passes at TT. Top-22-touch: setup met, hold -20.5 ps at SS (7 and 15 endpoints), -19.7 ps at FF. Top-22: setup -40.2 ps at SS (42 endpoints), func hold -14.1 ps at FF, shift hold -20.8 ps at FF (314 endpoints) | top-22-touch4 whole run, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Top static IR drop (sign-off, bumps) | 2% per rail | top-22-touch4: VDD 1.27%, VSS 1.23%, fed from 352 bump points a rail; top-22: 1.27% worst rail; top-11: VDD 3.14%, VSS 2.90% | top-22-touch4 whole run, 76b7d77; top-22, bc79386 |
-| Top detailed routing | no violation | top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-22-eco3 (every net again): none after 10 passes, 46 minutes; top-22-touch (2,361 nets again): none after 10 passes, 39 minutes; top-22-touch4 (655 nets again): none after 10 passes, 57 minutes; top-22-touch5: stopped four times in the first pass with DRT-1231; top-11 (60 um strip, capped): 22,597 after two passes | top-22, bc79386; top-22-eco3, d71818f; top-22-touch, 08acada; top-22-touch4, cd91882; top-22-touch5, 76b7d77; top-11, f202e1f |
+| Top detailed routing | no violation | top-23: none after 14 passes (16,959 after the first), 55 minutes on 14 threads; top-23-eco (every net again): stopped at 60% of the first pass; top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-22-eco3 (every net again): none after 10 passes, 46 minutes; top-22-touch (2,361 nets again): none after 10 passes, 39 minutes; top-22-touch4 (655 nets again): none after 10 passes, 57 minutes; top-22-touch5: stopped four times in the first pass with DRT-1231; top-11 (60 um strip, capped): 22,597 after two passes | top-22, bc79386; top-22-eco3, d71818f; top-22-touch, 08acada; top-22-touch4, cd91882; top-22-touch5, 76b7d77; top-11, f202e1f |
 | Flat timing over both levels, SS and FF, func and shift | 0 ps | top-22-touch4: SS func setup -5.8 ps (1 endpoint, `cell_ready[5]`; the broadcast meets into every lane, lane 0 the latest at +6.4 ps), hold -29.5 ps (39 endpoints: the credit registers and the cell bus inputs into the occupancy counters); FF func passes (setup +114.4 ps, hold +1.3 ps); shift hold -29.5 ps at SS, -0.8 ps at FF (2 endpoints). Top-22-touch: setup -12.4 ps, hold -31.0 ps at SS; top-22: setup -44.2 ps | `make flat-timing` on top-22-touch4's and lane-9's whole runs, 76b7d77 (`runs/excerpts/top22touch4_flat_timing.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Lane clock pins at the top | lane insertion ahead of the top's registers | after the tree 380.2 to 399.3 ps against 390.7 ps; on the M2-M8 global routes 431.2 to 548.1 ps against 484.3 ps | top-8, 8e7cf64 |
 | Clock skew at port registers over both levels | 44.45 ps from the mean | top-22-touch4 with lane-9: 40.6 ps, passes; top-22-touch: 41.2 ps; top-22: 39.4 ps. The top alone: passes at every corner on top-22-touch4 (top-22: 48.9 ps at FF) | top-22-touch4 (`make targets`), 76b7d77; top-22-touch, 08acada; top-22, bc79386 |
 | Combined static IR drop | 3% per rail | top-22-touch4 with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22-touch4 whole run (`make targets`), 76b7d77 |
-| Whole sign-off of the top | SIGNOFF PASS | top-22-touch4 (final): SIGNOFF OPEN, 28 passed; open only on slack (above) and record, both in `signoff/pending`; electrical, clocks, placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22-touch: SIGNOFF FAIL, 26 passed; top-22: SIGNOFF FAIL, 24 passed | top-22-touch4, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
+| Whole sign-off of the top | SIGNOFF PASS | top-23 (the current RTL, routed, before any ECO): SIGNOFF FAIL, 26 passed; clocks and electrical fail, slack open (setup -119.3 ps, hold -40.5 ps). Top-22-touch4 (final of the frozen RTL): SIGNOFF OPEN, 28 passed; open only on slack (above) and record, both in `signoff/pending`; electrical, clocks, placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22-touch: SIGNOFF FAIL, 26 passed; top-22: SIGNOFF FAIL, 24 passed | top-23, 3dafeb3 (`runs/excerpts/top23_signoff.txt`); top-22-touch4, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, 7764cf9 |
 | Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane for all 13,169 reads of the workload run: `bench_read_latency_cycles` 6, `bench_read_latency_spread_cycles` 0, `bench_unaligned_reads` 0; the first read 6 cycles on every lane in all 12 bench runs | bench goals (`make bench-top`); `make target-latency`, beae372 |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, 7764cf9 |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the ring node change's draw); 28 of 30, 19 of 20 before it | `make mutants-top`, 5ce5efc; top-23 whole run, 3dafeb3; mutants, 7764cf9 |
 | Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | lane-6 ECO 3 sign-off, 59e4423 |
-| Coverage of the RTL (lines, branches) | 90%, 90% | top 100%, 97.5% (159 of 163); lane 100%, 100% | coverage, 7764cf9; lane-6 ECO 3 sign-off, 59e4423 |
-| Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5; run again at bc79386, passes |
+| Coverage of the RTL (lines, branches) | 90%, 90% | top 100% (535 of 535), 98.8% (164 of 166); lane 100%, 100% | `make bench-top`, 5ce5efc; lane-6 ECO 3 sign-off, 59e4423 |
+| Four-state reset simulation | no control output unknown after reset | 43 of 43 outputs known in every cycle | `make fourstate`, e117ac5; run again at bc79386, passes; the four-state bench on the RTL of 5ce5efc, passes |
 | Scan shift simulation | every chain shifts | lane 4 of 4 chains (803 flops each) on the ECO netlist; top 36 of 36 chains on top-22-touch4's routed netlist, the lane's netlist in each lane | `make scan-sim`, top-22-touch4 and lane-9, 76b7d77 |
 
 Open items, in the order the next pass takes them.
+
+- Closure of top-23, the only layout of the current RTL (`runs/top_route23.rst`): setup -119.3
+  ps, hold -40.5 ps, port register skew and a few slew limits at sign-off before any ECO. The
+  next step is at placement and the tree: find which group sets the later balance target on
+  the global routes (896.2 against top-22's 818.9 ps) and why the ungated registers' root
+  buffer stands 85 um further west. The ECO passes below were written for top-22 and have not
+  run on top-23; the release and the hand-off wait for a closed top-23.
+- Flat timing on top-23: see the table (run on top-23's and lane-11's sign-off runs).
 
 - Slack on the final database, top-22-touch4: five endpoints miss by 7.5 ps at most
   (`signoff/pending`). Lane 1's credit register has a window of setup plus hold at SS of
@@ -108,7 +134,9 @@ Open items, in the order the next pass takes them.
   again as far as they ran. The top's routed database took 4 hours 49 minutes (its detailed
   routing 75 minutes against top-22's 48 on the first runs' machine); the five ECO passes after
   it, 32 to 57 minutes of routing each before, and the sign-off runs were not reached in the
-  session, so a whole run needs about ten hours here. Release 1.0 waits for a final database
+  session, so a whole run needs about ten hours here. On the machine of lane-11 and top-23 the lane
+  reached its views in 1 hour 16 minutes and the top's detailed routing took 55 minutes, beside
+  other runs; a whole run was not timed there. Release 1.0 waits for a final database
   built again and signed off in one run.
 - The trunk's layers, and the port skew step moved into the clock balance on the global routes.
 
