@@ -112,6 +112,12 @@ electrical   6 slew misses at SS, worst 356.4 ps at ``place5253/Y`` against 320 
 Against top-22's routed database at sign-off: setup -40.2 to -119.3 ps, shift hold at FF -20.8
 to -40.5 ps, port register skew at FF 48.9 to 68.9 ps.
 
+Flat timing over both levels (``make flat-timing`` on top-23's and lane-11's whole runs,
+``runs/excerpts/top23_flat_timing.txt``) fails: setup -93.0 ps at SS in functional mode (355
+endpoints; the broadcast misses into lane 0 by 82.9 ps and meets into lanes 1 to 7), hold -59.3
+ps at SS, -43.2 ps at FF in functional mode and -44.1 ps at FF in shift mode (765 endpoints).
+Top-22-touch4 read -5.8 and -29.5 ps at SS.
+
 First ECO pass
 --------------
 

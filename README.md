@@ -94,7 +94,7 @@ listed in `runs/index.rst`.
 | Top setup and hold, extracted (sign-off) | 0 ps | top-22-touch4 (final): setup passes at TT and FF in both modes and at SS in shift mode; -3.1 ps at SS in func mode on one endpoint (`cell_bytes[0]` into the landing register). Hold -3.0 ps at SS in func mode (`mac_credit[1]` into lane 1's credit register), -7.5 ps at SS in shift mode (2 endpoints), -0.8 ps at FF in shift mode (2 endpoints, into `u_active.port_lanes[46]`); passes at TT. Top-22-touch: setup met, hold -20.5 ps at SS (7 and 15 endpoints), -19.7 ps at FF. Top-22: setup -40.2 ps at SS (42 endpoints), func hold -14.1 ps at FF, shift hold -20.8 ps at FF (314 endpoints) | top-22-touch4 whole run, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Top static IR drop (sign-off, bumps) | 2% per rail | top-22-touch4: VDD 1.27%, VSS 1.23%, fed from 352 bump points a rail; top-22: 1.27% worst rail; top-11: VDD 3.14%, VSS 2.90% | top-22-touch4 whole run, 76b7d77; top-22, bc79386 |
 | Top detailed routing | no violation | top-23: none after 14 passes (16,959 after the first), 55 minutes on 14 threads; top-23-eco (every net again): stopped at 60% of the first pass; top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-22-eco3 (every net again): none after 10 passes, 46 minutes; top-22-touch (2,361 nets again): none after 10 passes, 39 minutes; top-22-touch4 (655 nets again): none after 10 passes, 57 minutes; top-22-touch5: stopped four times in the first pass with DRT-1231; top-11 (60 um strip, capped): 22,597 after two passes | top-22, bc79386; top-22-eco3, d71818f; top-22-touch, 08acada; top-22-touch4, cd91882; top-22-touch5, 76b7d77; top-11, f202e1f |
-| Flat timing over both levels, SS and FF, func and shift | 0 ps | top-22-touch4: SS func setup -5.8 ps (1 endpoint, `cell_ready[5]`; the broadcast meets into every lane, lane 0 the latest at +6.4 ps), hold -29.5 ps (39 endpoints: the credit registers and the cell bus inputs into the occupancy counters); FF func passes (setup +114.4 ps, hold +1.3 ps); shift hold -29.5 ps at SS, -0.8 ps at FF (2 endpoints). Top-22-touch: setup -12.4 ps, hold -31.0 ps at SS; top-22: setup -44.2 ps | `make flat-timing` on top-22-touch4's and lane-9's whole runs, 76b7d77 (`runs/excerpts/top22touch4_flat_timing.txt`); top-22-touch, 08acada; top-22, bc79386 |
+| Flat timing over both levels, SS and FF, func and shift | 0 ps | top-23 (current RTL, before any ECO) with lane-11: SS func setup -93.0 ps (355 endpoints; the broadcast misses into lane 0 by 82.9 ps), hold -59.3 ps at SS, -43.2 ps at FF func, -44.1 ps at FF shift (765 endpoints). Top-22-touch4: SS func setup -5.8 ps (1 endpoint, `cell_ready[5]`; the broadcast meets into every lane, lane 0 the latest at +6.4 ps), hold -29.5 ps (39 endpoints: the credit registers and the cell bus inputs into the occupancy counters); FF func passes (setup +114.4 ps, hold +1.3 ps); shift hold -29.5 ps at SS, -0.8 ps at FF (2 endpoints). Top-22-touch: setup -12.4 ps, hold -31.0 ps at SS; top-22: setup -44.2 ps | `make flat-timing` on top-23's and lane-11's whole runs, f6ce95e (`runs/excerpts/top23_flat_timing.txt`); on top-22-touch4's and lane-9's whole runs, 76b7d77 (`runs/excerpts/top22touch4_flat_timing.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Lane clock pins at the top | lane insertion ahead of the top's registers | after the tree 380.2 to 399.3 ps against 390.7 ps; on the M2-M8 global routes 431.2 to 548.1 ps against 484.3 ps | top-8, 8e7cf64 |
 | Clock skew at port registers over both levels | 44.45 ps from the mean | top-22-touch4 with lane-9: 40.6 ps, passes; top-22-touch: 41.2 ps; top-22: 39.4 ps. The top alone: passes at every corner on top-22-touch4 (top-22: 48.9 ps at FF) | top-22-touch4 (`make targets`), 76b7d77; top-22-touch, 08acada; top-22, bc79386 |
 | Combined static IR drop | 3% per rail | top-22-touch4 with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22-touch4 whole run (`make targets`), 76b7d77 |
@@ -115,7 +115,6 @@ Open items, in the order the next pass takes them.
   the global routes (896.2 against top-22's 818.9 ps) and why the ungated registers' root
   buffer stands 85 um further west. The ECO passes below were written for top-22 and have not
   run on top-23; the release and the hand-off wait for a closed top-23.
-- Flat timing on top-23: see the table (run on top-23's and lane-11's sign-off runs).
 
 - Slack on the final database, top-22-touch4: five endpoints miss by 7.5 ps at most
   (`signoff/pending`). Lane 1's credit register has a window of setup plus hold at SS of
