@@ -268,7 +268,52 @@ proc edb_gate_items {} {
   return $items
 }
 
-# Take out every delay buffer that can go, then bring every group, lane pin, lane-side register
+# Stand the tree cells that a clock port drives beside the port.
+# The constraints drive each clock port from a BUFx4, and the tree builder puts each root near
+# its own sinks, behind delay buffers that the balance's floor step takes out. In run top-23 the
+# ungated registers' root was then left on the core_clk port's net 138 um of wire from the
+# port, which reached both roots with 298 ps of slew at SS on the global routes (top-22: 53 um
+# and 95 ps). Every core register was clocked about 60 ps later than in top-22, and the balance
+# target on the global routes stood 77 ps later.
+proc edb_roots_beside_ports {} {
+  set block [ord::get_db_block]
+  set core_box [$block getCoreArea]
+  foreach port $::env(EDB_CLOCK_ROOT_PORTS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "Clock: no port $port"
+    }
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set roots {}
+    set width 0
+    set height 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set root [$iterm getInst]
+      lappend roots $root
+      set width [expr {$width + [[$root getMaster] getWidth]}]
+      set height [expr {max($height, [[$root getMaster] getHeight])}]
+    }
+    if {![llength $roots]} {
+      error "Clock: $port drives no cell"
+    }
+    # Side by side, centred on the port and brought inside the core; legalised with the rest
+    set x [expr {max([$core_box xMin], min([$core_box xMax] - $width, $px - $width / 2))}]
+    set y [expr {max([$core_box yMin], min([$core_box yMax] - $height, $py - $height / 2))}]
+    foreach root $roots {
+      lassign [$root getLocation] x0 y0
+      $root setLocation $x $y
+      $root setPlacementStatus PLACED
+      puts [format "Clock: %s moved %.1f um to beside the %s port" [$root getName] \
+        [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]] $port]
+      set x [expr {$x + [[$root getMaster] getWidth]}]
+    }
+  }
+}
+
+# Take out every delay buffer that can go, stand the roots beside their ports, then bring every group, lane pin, lane-side register
 # and the ring tree to the latest arrival that one of them cannot get under. The begin command
 # opens the edits of a round and the estimate command closes them and times the result.
 proc edb_rebalance {begin estimate} {
@@ -280,6 +325,9 @@ proc edb_rebalance {begin estimate} {
     lappend floor $item
   }
   edb_balance $floor $begin $estimate
+  uplevel #0 $begin
+  edb_roots_beside_ports
+  uplevel #0 $estimate
 
   set insertion [expr {[edb_lane_insertion $::env(EDB_LANE_SLOW_LIB)] * $::env(EDB_CLOCK_LATE_DERATE)}]
   set target 0
