@@ -313,10 +313,38 @@ proc edb_roots_beside_ports {} {
   }
 }
 
+# Take the tree builder's own delay buffers out of the trees named in EDB_CLOCK_STRIP_DELAYS (a
+# pattern of instance names), wherever they stand. The tree builder balances its trees' sinks
+# with them, and every sink of those trees belongs to a group that the balance brings to its
+# target by delay buffers of its own. The floor step takes out only the chains that feed one
+# group: in run top-24, nine of them (about 230 ps at SS) fed both the active and the landing
+# groups' clock gates through a buffer with two loads, so they stayed, the active group set the
+# target, and every other group and lane pin was delayed as much to match it.
+proc edb_strip_tree_delays {} {
+  if {![info exists ::env(EDB_CLOCK_STRIP_DELAYS)]} return
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(EDB_CLOCK_STRIP_DELAYS) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  foreach inst $found {
+    edb_remove_buffer $inst
+  }
+  puts "Clock: [llength $found] delay buffers of the tree builder taken out ($::env(EDB_CLOCK_STRIP_DELAYS))"
+}
+
 # Take out every delay buffer that can go, stand the roots beside their ports, then bring every group, lane pin, lane-side register
 # and the ring tree to the latest arrival that one of them cannot get under. The begin command
 # opens the edits of a round and the estimate command closes them and times the result.
 proc edb_rebalance {begin estimate} {
+  uplevel #0 $begin
+  edb_strip_tree_delays
+  uplevel #0 $estimate
   set gates [edb_gate_items]
   set chains [edb_clock_items 0]
   set floor {}

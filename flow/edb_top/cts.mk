@@ -9,6 +9,9 @@ export EDB_SIDE_FLOPS = u_arbiter.rd_en* u_arbiter.g_lane*.u_credit.mac_return*
 export EDB_LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # The tree's root buffers on these clock ports' nets stand beside their port (flow/edb_top/clock_lanes.tcl)
 export EDB_CLOCK_ROOT_PORTS = core_clk
+# The tree builder's own delay buffers on core_clk's tree, taken out ahead of the balance
+# (flow/edb_top/clock_balance.tcl)
+export EDB_CLOCK_STRIP_DELAYS = delaybuf_*_core_clk
 export EDB_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # A delay buffer is added while it brings the arrival nearer its target, about 28 ps a step at SS
 export EDB_CLOCK_DELAY_STEP = 28
