@@ -20,13 +20,11 @@ TOP_PLACE_ABSTRACT_FILES = $(TOP_PLACE_ABSTRACT)/edb_lane.lef $(TOP_PLACE_ABSTRA
 TOP_BUILD = build/edb_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
 # The top's final database, which sign-off, make signoff, the hand-off, the pin orders, the scan
-# simulation and the targets read: the fifth ECO pass's (make top-touch4, flow/edb_top/touch4.mk),
-# made in turn on the fourth (touch3), third (touch2) and second (touch, flow/edb_top/eco.mk)
-# passes' routed databases, the second on the first ECO stage's (make top-eco), and that on the
-# routed database
-TOP_FINAL_VARIANT = touch4
+# simulation and the targets read: the first ECO pass's (make top-eco, flow/edb_top/eco.mk) on
+# the routed database
+TOP_FINAL_VARIANT = eco
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/$(TOP_FINAL_VARIANT)
-TOP_FINAL_DONE = $(TOP_BUILD)/touch4.done
+TOP_FINAL_DONE = $(TOP_BUILD)/eco.done
 
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edb_top/config.mk \
@@ -172,10 +170,9 @@ top-route: $(TOP_BUILD)/route.done
 
 # Top timing ECO on the routed database (its settings and rules are in flow/edb_top/eco.mk)
 include flow/edb_top/eco.mk
-include flow/edb_top/touch2.mk
-include flow/edb_top/touch3.mk
-include flow/edb_top/touch4.mk
-include flow/edb_top/touch5.mk
+# The third to sixth ECO passes (flow/edb_top/touch2.mk to touch5.mk) worked on the MAC credit
+# registers of top-22, the layout of the RTL before commit 5ce5efc, and run at commit 9bd11a5.
+# The current layout does not use them, so they are left out of the build.
 top-final: $(TOP_FINAL_DONE)
 .PHONY: top-final
 

@@ -1,5 +1,8 @@
 # Top timing ECO, third pass: rules
 
+# Left out of the build (flow/edb_top/top.mk): this pass was written for top-22, the layout of
+# the RTL before commit 5ce5efc, and runs at commit 9bd11a5.
+
 # Kept apart from flow/edb_top/eco.mk, whose content is an input of the first two passes, so that
 # this pass's rules can change without running those again.
 # A third pass of the same small ECO, on the second one's routed database and extraction. Each

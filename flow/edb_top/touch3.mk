@@ -1,5 +1,8 @@
 # Top timing ECO, fourth pass: the credit registers' clock
 
+# Left out of the build (flow/edb_top/top.mk): this pass was written for top-22, the layout of
+# the RTL before commit 5ce5efc, and runs at commit 9bd11a5.
+
 # The same small ECO on the third pass's routed database and extraction, with one more step:
 # each lane's credit register is clocked over a new chain of repeaters from its leaf of the tree,
 # in place of the long wires ahead of the lane's pin buffer (flow/edb_top/credit_feed.tcl).

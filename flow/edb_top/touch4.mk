@@ -1,5 +1,8 @@
 # Top timing ECO, fifth pass: the credit registers' clock balanced at SS
 
+# Left out of the build (flow/edb_top/top.mk): this pass was written for top-22, the layout of
+# the RTL before commit 5ce5efc, and runs at commit 9bd11a5.
+
 # The same small ECO on the fourth pass's routed database, whose extraction includes the credit
 # registers' new feeds (flow/edb_top/touch3.mk). Those came out later at SS than the fourth pass
 # predicted, so hold at SS missed on the credit registers of lanes 0, 1, 2, 5 and 7 while their

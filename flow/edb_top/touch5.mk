@@ -1,5 +1,8 @@
 # Top timing ECO, sixth pass: the credit registers' clock moved by threshold-voltage swaps
 
+# Left out of the build (flow/edb_top/top.mk): this pass was written for top-22, the layout of
+# the RTL before commit 5ce5efc, and runs at commit 9bd11a5.
+
 # Not completed: four tries stopped in detailed routing with DRT-1231 (no access point on the SE
 # pin of u_arbiter.g_port[6].u_bucket.level[10], 7 um from the nearest changed cell; runs/top_eco22.rst).
 # The sign-off tool's notes on closing give this stop for an ECO's routing on a routed block, on
