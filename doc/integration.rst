@@ -12,7 +12,7 @@ at the ports in the Interface document.
 Clocks
 ------
 
-Pin positions in this document are those of the top's final database, run top-22-touch4 (the same
+Pin positions in this document are those of run top-22-touch4, the final database of the RTL before commit 5ce5efc (the same
 as top-22's and top-11's).
 
 ==============  =================================  ==============================================
@@ -337,7 +337,13 @@ Liberty views do not pass through the RAM's model.
 Known limits
 ------------
 
-* The top is not signed off. Its final database, run top-22-touch4, is top-22's routed
+* The figures in this document, the pin tables and the hand-off views were made from run
+  top-22-touch4, the layout of the RTL before commit 5ce5efc. The current RTL's final database
+  is run top-25-eco (``runs/top_route25.rst``), built with the same floorplan and pin script;
+  ``make pin-order``, ``make port-slack``, ``make scan-sim``, ``make targets`` and ``make
+  handoff`` have not yet run on it, so its figures here are not yet measured, and its scan
+  chain 35 holds one flop more (the ring node's ``ecc_copied``).
+* The top is not signed off. Top-22-touch4's database is top-22's routed
   database after the ECO passes of runs/top_eco22.rst: ``make top-eco`` routes every net again,
   and ``make top-touch`` to ``make top-touch4`` each route only the changed cells' nets and their
   neighbours' again; touch3 and touch4 clock each MAC credit register over its own repeated chain

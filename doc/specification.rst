@@ -255,7 +255,7 @@ The figures below are the worst slack, in ps, of the paths that start or end at 
 from the sign-off's timing reports. Setup is given at SS. Hold is given at the worse of SS and
 FF, with the corner named where it is FF. The lane's figures are from run lane-7, which signed
 off. The top's, at its ports and at the lane pins, are from the whole sign-off of run
-top-22-touch4, the top's final database, which is not signed off, read by ``make port-slack``
+top-22-touch4, the final database of the RTL before commit 5ce5efc, which is not signed off, read by ``make port-slack``
 (excerpt in ``runs/excerpts/top22touch4_port_slack.txt``).
 
 Lane ports
@@ -370,7 +370,7 @@ constraint set to hold in all eight placements, and run top-22-touch4 does not y
 Top ports
 ~~~~~~~~~
 
-The figures are from the whole sign-off of run top-22-touch4, the top's final database, read by
+The figures are from the whole sign-off of run top-22-touch4, the final database of the RTL before commit 5ce5efc, read by
 ``make port-slack`` (``scripts/port_slack.tcl``), which folds a bus's bits into one row, so
 chain 35's scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run top-22-touch4
 is not signed off: the cell bus misses setup by 3.1 ps at SS (``cell_bytes[0]``) and
@@ -632,4 +632,4 @@ alone. Every later change to ``rtl/`` must name the report line, review finding 
 that asks for it, in its commit message and in the run record that it affects. The
 simulation-only checks in ``rtl/`` follow the same rule. One change has followed: at commit 5ce5efc the ring node stays in
 reset until its first ECC status copy, for the bench's failing ``ecc_reset`` test (run record
-top-23).
+top-23). Runs top-23 to top-25 are the layouts built from it.

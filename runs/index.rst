@@ -526,3 +526,47 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - not routed
      - 2,690 cells new, resized or moved
      - :doc:`top_route23`
+   * - top-24
+     - edb_top
+     - 0806708 (the clock roots beside the core_clk port)
+     - routed
+     - -14.58 (tree), -206.45 (global routes after the balance), -43.50 (after repair), -91.75 (final report)
+     - -10,476 (after the balance), -902.9 (after repair), -3,594.5 (final report)
+     - +2.54 (tree), -14.65 (after repair)
+     - 0
+     - 0 after detailed routing (10 passes, 37 minutes)
+     - top-23's placement
+     - :doc:`top_route24`
+   * - top-24-eco
+     - edb_top
+     - 0806708
+     - ``make top-eco`` on top-24 (every net routed again); routing reached no violation after eight passes and was stopped before its final report, for top-25
+     - -52.92 (session, after repair)
+     - not read
+     - -20.74 (session, after repair)
+     - not read
+     - 0 after eight passes, not written
+     - 1,764 cells new, resized or moved
+     - :doc:`top_route24`
+   * - top-25
+     - edb_top
+     - 8e7d4ef (the tree builder's delay buffers out of core_clk's tree)
+     - routed; whole sign-off stopped after 21 of its checks, for the ECO pass
+     - -7.13 (tree), -173.84 (global routes after the balance), -6.64 (after repair), -55.52 (final report), -55.5 (sign-off's timing reports, SS)
+     - -8,514.5 (after the balance), -24.6 (after repair), -816.4 (final report)
+     - +2.74 (tree), -15.02 (after repair), -35.4 (sign-off's timing reports, FF shift)
+     - 0
+     - 0 after detailed routing (10 passes, 39 minutes)
+     - top-23's placement
+     - :doc:`top_route25`
+   * - top-25-eco
+     - edb_top
+     - 27e5b42 (the top's final database)
+     - ``make top-eco`` on top-25 (every net routed again), whole sign-off (SIGNOFF FAIL, 24 passed: levels failed in the second checkout and passes alone from the project's; slack, clocks, electrical open)
+     - -29.73 (session, after repair), -44.81 (final report), -44.8 (sign-off, SS)
+     - -423.3 (final report)
+     - -9.96 (session, after repair), -16.5 (sign-off, SS func), -31.6 (sign-off, FF func and shift)
+     - 0
+     - 0 after detailed routing (9 passes, 34 minutes); deck passes
+     - 776 cells new, resized or moved
+     - :doc:`top_route25`

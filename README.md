@@ -8,14 +8,15 @@ bucket per port, so that every lane of a port leaves in the same cycle. The desi
 ASAP7 at 1.125 GHz (889 ps) as a top level, `edb_top`, that holds eight placements of one
 hardened lane partition, `edb_lane`, each with three `fakeregfile_128x64` RAMs.
 
-![Routed top, run top-22-touch4](runs/top22touch4_routed.png)
+![Routed top, run top-25-eco](runs/top25eco_routed.png)
 
-The picture shows the final routed top of run top-22-touch4 (888.3 x 169.3 um), whose detailed
+The picture shows the final routed top of run top-25-eco (888.3 x 169.3 um), whose detailed
 routing ended with no violation: the eight lanes in one row along the south edge, the decision logic
 at the centre of the north strip under the cell bus pins, and the broadcast repeaters' diagonals
 above each lane; flops in blue, logic in orange, buffers in green, clock gates in red and fill
 in grey. `runs/top22_congestion.png` is the track use of top-22's global routes after repair,
-on which the ECO stages build; `runs/top22_routed.png` shows top-22 before them.
+on which its ECO stages built; `runs/top22touch4_routed.png` and `runs/top22_routed.png` show
+top-22 after and before them.
 `runs/top_placed.png` shows the placed top of run top-5, and `runs/lane_final.png` the routed
 lane of run lane-6 after its ECO, with fill in grey.
 
@@ -29,20 +30,26 @@ The lane is signed off: run lane-11, the lane built again from its sources in an
 folder on another machine, passes its whole sign-off (SIGNOFF PASS, 29 checks) with the same
 figures as lane-8 to lane-10 (setup +4.14 ps, hold +3.15 ps). The top is not signed off.
 
-Run top-23 (`runs/top_route23.rst`, picture `runs/top23_routed.png`) is the top built from the
-changed RTL. It routed with no violation, and its whole sign-off ended SIGNOFF FAIL, 26 passed:
-every check that bears on the change passes (bench, coverage, gatesim, equiv, crossings,
-mutants, lvs, drc), while setup misses by 119.3 ps at SS (256 endpoints, the cell bus inputs
-into the occupancy counters), hold by 40.5 ps at most, port register skew reads 68.9 ps against
-44.45 ps, and six slew and one capacitance limit are missed. Its clock balance on the global
-routes stands 77 ps later than top-22's, and its repair there ended at -74.8 ps against
-top-22's -1.9 ps; the frozen RTL, built on the same machine, gave top-22's figures again. The
-first ECO pass on top-23 was stopped in its detailed routing.
+The current RTL's layout is run top-25 with its first ECO pass, top-25-eco
+(`runs/top_route25.rst`, picture `runs/top25eco_routed.png`), the top's final database for
+`make top-final`, the sign-off configuration and the pin tables. Two clock changes in the
+balance made it, each traced on the global routes (`runs/top_route24.rst`): the tree cells on
+the `core_clk` port's net stand beside the port (top-23 had left the ungated registers' root
+138 um away, reached with 298 ps of slew), and the tree builder's own delay buffers leave
+core_clk's tree before the balance (nine of them, about 230 ps, had held the whole tree late).
+The balance target on the global routes fell from 896.2 ps (top-23) to 679.7 ps, and setup
+after the repair there from -74.8 ps to -6.6 ps. Top-25-eco's whole sign-off ended SIGNOFF FAIL, 24 passed, failed only on levels, which looks for the lane's own sign-off run in the build folder of the checkout that runs it and found none in the second checkout used for the run; levels alone, run from the project's checkout, passes, which leaves slack, clocks, electrical and record open.
+Setup misses by 44.8 ps at SS on 9 endpoints (lane 0's credit loop, `mac_return` into
+`count[2]`; the lane-empty flags into `rd_en`; the landing register into lanes 0 and 7); hold
+by 16.5 ps at SS and 31.6 ps at FF in functional mode (26 endpoints at FF), 31.6 ps at FF in
+shift mode (134 endpoints); clock slew 75.4 ps at TT at `u_arbiter.slot[0]` (3 pins) and one
+data slew of 323.2 ps against 320 ps. Port register skew, bench, gatesim, equiv, crossings,
+lvs, ir and power pass. Run top-23, routed with no ECO, missed setup by 119.3 ps.
 
-The rest of this section, the picture and the table's top figures describe top-22 and the ECO
-passes on it, built from the frozen RTL before commit 5ce5efc. Those passes last ran at commit
-9bd11a5; `make top-final` applies them to the top that the current sources build, which is
-top-23, and that has not been run.
+Top-22 and its ECO passes, below, are the layout of the frozen RTL before commit 5ce5efc. The
+third to sixth passes (`make top-touch2` to `make top-touch5`) worked on top-22's credit
+registers; they are left out of the build and run at commit 9bd11a5. `make top-touch`, the
+second pass, stays in the build and has not run on top-25.
 
 Run top-22 (`runs/top_route22.rst`) cuts the rows under the band above the lanes, clocks the
 lane-side registers through repeaters, and lets the flow repair hold between the two clocks,
@@ -90,15 +97,15 @@ listed in `runs/index.rst`.
 | Top setup and hold on the global routes after the clock balance and setup repair | 0 ps | top-10: balance -305.2 ps and -33.5 ps (TNS -49,595 ps), after setup repair -78.6 ps and -63.2 ps (TNS -520 ps), no hold repair | top-10, dd381ac |
 | Top global route overflow | none | top-20 and top-22: none, also after repair; top-14 (60 um strip): 1,165 tracks, all at x = 420 to 460 um | top-22, bc79386; top-20, b2d46d3; top-14, 96ff6f9 |
 | Strip density within 10 um of the lanes | at most 70% after repair | top-22: 46.6% at placement, 68.7% after repair; top-20: 42.0% and 56.5%; top-11: 85 to 91% after repair | top-22 (`scripts/strip_density.tcl`), bc79386 |
-| Top setup on the global routes after repair | within about 30 ps of 0 before detailed routing | top-22: -1.91 ps, TNS -1.91 ps, hold -18.8 ps (the setup pass reached +10.5 ps against its 40 ps margin); top-20: -6.1 ps, hold -52.1 ps | top-22, bc79386; top-20, f9bb96c |
-| Top setup and hold, extracted (sign-off) | 0 ps | top-22-touch4 (final): setup passes at TT and FF in both modes and at SS in shift mode; -3.1 ps at SS in func mode on one endpoint (`cell_bytes[0]` into the landing register). Hold -3.0 ps at SS in func mode (`mac_credit[1]` into lane 1's credit register), -7.5 ps at SS in shift mode (2 endpoints), -0.8 ps at FF in shift mode (2 endpoints, into `u_active.port_lanes[46]`); passes at TT. Top-22-touch: setup met, hold -20.5 ps at SS (7 and 15 endpoints), -19.7 ps at FF. Top-22: setup -40.2 ps at SS (42 endpoints), func hold -14.1 ps at FF, shift hold -20.8 ps at FF (314 endpoints) | top-22-touch4 whole run, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
+| Top setup on the global routes after repair | within about 30 ps of 0 before detailed routing | top-25: -6.64 ps, TNS -24.6 ps, hold -15.0 ps; top-24: -43.5 ps; top-23: -74.8 ps; top-22: -1.91 ps, TNS -1.91 ps, hold -18.8 ps (the setup pass reached +10.5 ps against its 40 ps margin); top-20: -6.1 ps, hold -52.1 ps | top-25, 8e7d4ef; top-22, bc79386; top-20, f9bb96c |
+| Top setup and hold, extracted (sign-off) | 0 ps | top-25-eco (final, current RTL): setup -44.8 ps at SS in func mode (9 endpoints, lane 0's credit loop), passes at TT and FF and in shift mode; hold -16.5 ps at SS, -31.6 ps at FF in func mode (26 endpoints), -31.6 ps at FF in shift mode (134 endpoints). Top-25 before the ECO (timing reports of a sign-off run stopped before its end): setup -55.5 ps, hold -35.4 ps. Top-22-touch4 (final of the frozen RTL): setup passes at TT and FF in both modes and at SS in shift mode; -3.1 ps at SS in func mode on one endpoint (`cell_bytes[0]` into the landing register). Hold -3.0 ps at SS in func mode (`mac_credit[1]` into lane 1's credit register), -7.5 ps at SS in shift mode (2 endpoints), -0.8 ps at FF in shift mode (2 endpoints, into `u_active.port_lanes[46]`); passes at TT. Top-22-touch: setup met, hold -20.5 ps at SS (7 and 15 endpoints), -19.7 ps at FF. Top-22: setup -40.2 ps at SS (42 endpoints), func hold -14.1 ps at FF, shift hold -20.8 ps at FF (314 endpoints) | top-25-eco whole run, 27e5b42 (`runs/excerpts/top25eco_signoff.txt`); top-22-touch4 whole run, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Top static IR drop (sign-off, bumps) | 2% per rail | top-22-touch4: VDD 1.27%, VSS 1.23%, fed from 352 bump points a rail; top-22: 1.27% worst rail; top-11: VDD 3.14%, VSS 2.90% | top-22-touch4 whole run, 76b7d77; top-22, bc79386 |
-| Top detailed routing | no violation | top-23: none after 14 passes (16,959 after the first), 55 minutes on 14 threads; top-23-eco (every net again): stopped at 60% of the first pass; top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-22-eco3 (every net again): none after 10 passes, 46 minutes; top-22-touch (2,361 nets again): none after 10 passes, 39 minutes; top-22-touch4 (655 nets again): none after 10 passes, 57 minutes; top-22-touch5: stopped four times in the first pass with DRT-1231; top-11 (60 um strip, capped): 22,597 after two passes | top-22, bc79386; top-22-eco3, d71818f; top-22-touch, 08acada; top-22-touch4, cd91882; top-22-touch5, 76b7d77; top-11, f202e1f |
-| Flat timing over both levels, SS and FF, func and shift | 0 ps | top-23 (current RTL, before any ECO) with lane-11: SS func setup -93.0 ps (355 endpoints; the broadcast misses into lane 0 by 82.9 ps), hold -59.3 ps at SS, -43.2 ps at FF func, -44.1 ps at FF shift (765 endpoints). Top-22-touch4: SS func setup -5.8 ps (1 endpoint, `cell_ready[5]`; the broadcast meets into every lane, lane 0 the latest at +6.4 ps), hold -29.5 ps (39 endpoints: the credit registers and the cell bus inputs into the occupancy counters); FF func passes (setup +114.4 ps, hold +1.3 ps); shift hold -29.5 ps at SS, -0.8 ps at FF (2 endpoints). Top-22-touch: setup -12.4 ps, hold -31.0 ps at SS; top-22: setup -44.2 ps | `make flat-timing` on top-23's and lane-11's whole runs, f6ce95e (`runs/excerpts/top23_flat_timing.txt`); on top-22-touch4's and lane-9's whole runs, 76b7d77 (`runs/excerpts/top22touch4_flat_timing.txt`); top-22-touch, 08acada; top-22, bc79386 |
+| Top detailed routing | no violation | top-25: none after 10 passes (13,669 after the first), 39 minutes on 14 threads; top-25-eco (every net again): none after 9 passes (14,216 after the first); top-24: none after 10 passes; top-23: none after 14 passes (16,959 after the first), 55 minutes on 14 threads; top-23-eco (every net again): stopped at 60% of the first pass; top-22: none after 9 passes (15,313 after the first), 48 minutes on 14 threads; top-22-eco3 (every net again): none after 10 passes, 46 minutes; top-22-touch (2,361 nets again): none after 10 passes, 39 minutes; top-22-touch4 (655 nets again): none after 10 passes, 57 minutes; top-22-touch5: stopped four times in the first pass with DRT-1231; top-11 (60 um strip, capped): 22,597 after two passes | top-25 and top-25-eco, 8e7d4ef; top-24, 0806708; top-22, bc79386; top-22-eco3, d71818f; top-22-touch, 08acada; top-22-touch4, cd91882; top-22-touch5, 76b7d77; top-11, f202e1f |
+| Flat timing over both levels, SS and FF, func and shift | 0 ps | top-25-eco (final, current RTL) with lane-11: SS func setup -44.3 ps (22 endpoints; the broadcast misses into lanes 0 and 7 by 36.8 and 27.8 ps), hold -41.4 ps at SS, -45.0 ps at SS shift, -31.6 ps at FF (125 endpoints in shift mode). Top-23 (current RTL, before any ECO) with lane-11: SS func setup -93.0 ps (355 endpoints; the broadcast misses into lane 0 by 82.9 ps), hold -59.3 ps at SS, -43.2 ps at FF func, -44.1 ps at FF shift (765 endpoints). Top-22-touch4: SS func setup -5.8 ps (1 endpoint, `cell_ready[5]`; the broadcast meets into every lane, lane 0 the latest at +6.4 ps), hold -29.5 ps (39 endpoints: the credit registers and the cell bus inputs into the occupancy counters); FF func passes (setup +114.4 ps, hold +1.3 ps); shift hold -29.5 ps at SS, -0.8 ps at FF (2 endpoints). Top-22-touch: setup -12.4 ps, hold -31.0 ps at SS; top-22: setup -44.2 ps | `make flat-timing` on top-25-eco's and lane-11's whole runs, 27e5b42 (`runs/excerpts/top25eco_flat_timing.txt`); on top-23's and lane-11's whole runs, f6ce95e (`runs/excerpts/top23_flat_timing.txt`); on top-22-touch4's and lane-9's whole runs, 76b7d77 (`runs/excerpts/top22touch4_flat_timing.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Lane clock pins at the top | lane insertion ahead of the top's registers | after the tree 380.2 to 399.3 ps against 390.7 ps; on the M2-M8 global routes 431.2 to 548.1 ps against 484.3 ps | top-8, 8e7cf64 |
 | Clock skew at port registers over both levels | 44.45 ps from the mean | top-22-touch4 with lane-9: 40.6 ps, passes; top-22-touch: 41.2 ps; top-22: 39.4 ps. The top alone: passes at every corner on top-22-touch4 (top-22: 48.9 ps at FF) | top-22-touch4 (`make targets`), 76b7d77; top-22-touch, 08acada; top-22, bc79386 |
 | Combined static IR drop | 3% per rail | top-22-touch4 with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22-touch4 whole run (`make targets`), 76b7d77 |
-| Whole sign-off of the top | SIGNOFF PASS | top-23 (the current RTL, routed, before any ECO): SIGNOFF FAIL, 26 passed; clocks and electrical fail, slack open (setup -119.3 ps, hold -40.5 ps). Top-22-touch4 (final of the frozen RTL): SIGNOFF OPEN, 28 passed; open only on slack (above) and record, both in `signoff/pending`; electrical, clocks, placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22-touch: SIGNOFF FAIL, 26 passed; top-22: SIGNOFF FAIL, 24 passed | top-23, 3dafeb3 (`runs/excerpts/top23_signoff.txt`); top-22-touch4, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
+| Whole sign-off of the top | SIGNOFF PASS | top-25-eco (final, current RTL): SIGNOFF FAIL, 24 passed, failed only on levels (the lane's own run was not in the second checkout's build folder; levels alone from the project's checkout passes); open on slack (setup -44.8 ps, hold -31.6 ps), clocks (clock slew 75.4 ps at TT on 3 pins), electrical (one slew pin, 323.2 ps) and record; lvs, drc, routing, ir, bench, gatesim, equiv, crossings and mutants pass. Top-23 (the current RTL, routed, before any ECO): SIGNOFF FAIL, 26 passed; clocks and electrical fail, slack open (setup -119.3 ps, hold -40.5 ps). Top-22-touch4 (final of the frozen RTL): SIGNOFF OPEN, 28 passed; open only on slack (above) and record, both in `signoff/pending`; electrical, clocks, placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22-touch: SIGNOFF FAIL, 26 passed; top-22: SIGNOFF FAIL, 24 passed | top-25-eco, 27e5b42 (`runs/excerpts/top25eco_signoff.txt`); top-23, 3dafeb3 (`runs/excerpts/top23_signoff.txt`); top-22-touch4, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, 7764cf9 |
 | Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane for all 13,169 reads of the workload run: `bench_read_latency_cycles` 6, `bench_read_latency_spread_cycles` 0, `bench_unaligned_reads` 0; the first read 6 cycles on every lane in all 12 bench runs | bench goals (`make bench-top`); `make target-latency`, beae372 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the ring node change's draw); 28 of 30, 19 of 20 before it | `make mutants-top`, 5ce5efc; top-23 whole run, 3dafeb3; mutants, 7764cf9 |
@@ -109,14 +116,15 @@ listed in `runs/index.rst`.
 
 Open items, in the order the next pass takes them.
 
-- Closure of top-23, the only layout of the current RTL (`runs/top_route23.rst`): setup -119.3
-  ps, hold -40.5 ps, port register skew and a few slew limits at sign-off before any ECO. The
-  next step is at placement and the tree: find which group sets the later balance target on
-  the global routes (896.2 against top-22's 818.9 ps) and why the ungated registers' root
-  buffer stands 85 um further west. The ECO passes below were written for top-22 and have not
-  run on top-23; the release and the hand-off wait for a closed top-23.
-
-- Slack on the final database, top-22-touch4: five endpoints miss by 7.5 ps at most
+- Closure of top-25-eco, the current RTL's final database (`runs/top_route25.rst`): setup
+  -44.8 ps on 9 endpoints and hold -31.6 ps at sign-off, clock slew at `u_arbiter.slot[0]`
+  and one data slew pin. The next step is a second ECO pass on it (`make top-touch`, which
+  routes only the changed nets again), or placement nearer lane 0 for its credit loop, whose
+  `mac_return` register stands at the lane's south-west corner 470 um from the credit
+  counter. After it: flat timing again, `make pin-order`, `make port-slack`, `make scan-sim`,
+  `make targets` and `make handoff` on the final database, and the integration notes' figures,
+  which are still top-22-touch4's.
+- Slack on top-22-touch4, the frozen RTL's final database: five endpoints miss by 7.5 ps at most
   (`signoff/pending`). Lane 1's credit register has a window of setup plus hold at SS of
   about 7 to 13 ps, under a hold cell's step; `make top-touch5` moves the credit registers'
   clock by threshold-voltage swaps on their own chains (about 7 ps a step, on unchanged wires),
@@ -124,8 +132,8 @@ Open items, in the order the next pass takes them.
   not change (`runs/top_eco22.rst`). The sign-off tool's closing notes give that stop, on nets
   that an ECO did not touch, with its cure: clear those nets' wires too and route again. The
   pass now does so in its session, up to five times (`EDB_ECO_DRT_RETRIES` in
-  `flow/edb_top/eco.tcl`); it has not run since, as its input, top-22-touch4, must be built again
-  first (next item).
+  `flow/edb_top/eco.tcl`); it has not run since, and with the other passes written for top-22 it
+  is left out of the build and runs at commit 9bd11a5.
 - Flat timing over both levels does not close (table above).
 - `make signoff` does not fit in a session. It ran from an empty build folder on commit 5c9d951
   (`runs/clean_build.rst`, with each stage's time): the lane came out as before (lane-10,
