@@ -81,7 +81,9 @@ in ``runs/excerpts/top25eco_signoff.txt``) ran in a second checkout of commit 27
 folder held this top and linked the lane's. It ended SIGNOFF FAIL, 24 passed, failed only on
 levels: that check looks for the lane's own sign-off run in the build folder of the checkout
 that runs it, and the second checkout had none. Levels run alone from the project's checkout,
-where lane-11's whole run lies, passes. Open, with rows in ``signoff/pending``:
+where lane-11's whole run lies, passes. Lock was not applicable in the second checkout, which
+stands where the locked limits are not found; run alone from the project's checkout it passes.
+Open, with rows in ``signoff/pending``:
 
 ===========  ==============================================================================
 Check        Result
