@@ -105,7 +105,7 @@ listed in `runs/index.rst`.
 | Lane clock pins at the top | lane insertion ahead of the top's registers | after the tree 380.2 to 399.3 ps against 390.7 ps; on the M2-M8 global routes 431.2 to 548.1 ps against 484.3 ps | top-8, 8e7cf64 |
 | Clock skew at port registers over both levels | 44.45 ps from the mean | top-22-touch4 with lane-9: 40.6 ps, passes; top-22-touch: 41.2 ps; top-22: 39.4 ps. The top alone: passes at every corner on top-22-touch4 (top-22: 48.9 ps at FF) | top-22-touch4 (`make targets`), 76b7d77; top-22-touch, 08acada; top-22, bc79386 |
 | Combined static IR drop | 3% per rail | top-22-touch4 with lane-9: 1.75% worst; top-11 with lane-7: 2.57% | top-22-touch4 whole run (`make targets`), 76b7d77 |
-| Whole sign-off of the top | SIGNOFF PASS | top-25-eco (final, current RTL): SIGNOFF FAIL, 24 passed, failed only on levels (the lane's own run was not in the second checkout's build folder; levels alone from the project's checkout passes); open on slack (setup -44.8 ps, hold -31.6 ps), clocks (clock slew 75.4 ps at TT on 3 pins), electrical (one slew pin, 323.2 ps) and record; lvs, drc, routing, ir, bench, gatesim, equiv, crossings and mutants pass. Top-23 (the current RTL, routed, before any ECO): SIGNOFF FAIL, 26 passed; clocks and electrical fail, slack open (setup -119.3 ps, hold -40.5 ps). Top-22-touch4 (final of the frozen RTL): SIGNOFF OPEN, 28 passed; open only on slack (above) and record, both in `signoff/pending`; electrical, clocks, placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22-touch: SIGNOFF FAIL, 26 passed; top-22: SIGNOFF FAIL, 24 passed | top-25-eco, 27e5b42 (`runs/excerpts/top25eco_signoff.txt`); top-23, 3dafeb3 (`runs/excerpts/top23_signoff.txt`); top-22-touch4, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
+| Whole sign-off of the top | SIGNOFF PASS | top-25-eco (final, current RTL): SIGNOFF FAIL, 24 passed, failed only on levels (the lane's own run was not in the second checkout's build folder; levels alone from the project's checkout passes, as does lock, which was not applicable in the second checkout); open on slack (setup -44.8 ps, hold -31.6 ps), clocks (clock slew 75.4 ps at TT on 3 pins), electrical (one slew pin, 323.2 ps) and record; lvs, drc, routing, ir, bench, gatesim, equiv, crossings and mutants pass. Top-23 (the current RTL, routed, before any ECO): SIGNOFF FAIL, 26 passed; clocks and electrical fail, slack open (setup -119.3 ps, hold -40.5 ps). Top-22-touch4 (final of the frozen RTL): SIGNOFF OPEN, 28 passed; open only on slack (above) and record, both in `signoff/pending`; electrical, clocks, placement, lvs, routing, drc, ir, macros, levels, goals, gatesim, bench and mutants pass. Top-22-touch: SIGNOFF FAIL, 26 passed; top-22: SIGNOFF FAIL, 24 passed | top-25-eco, 27e5b42 (`runs/excerpts/top25eco_signoff.txt`); top-23, 3dafeb3 (`runs/excerpts/top23_signoff.txt`); top-22-touch4, 76b7d77 (`runs/excerpts/top22touch4_signoff.txt`); top-22-touch, 08acada; top-22, bc79386 |
 | Sustained acceptance (`bench_accept_pct`) | at least 99% | 100% | bench, 7764cf9 |
 | Read latency, slot to MAC pins | at most 7 cycles, equal on all lanes | 6 cycles on every lane for all 13,169 reads of the workload run: `bench_read_latency_cycles` 6, `bench_read_latency_spread_cycles` 0, `bench_unaligned_reads` 0; the first read 6 cycles on every lane in all 12 bench runs | bench goals (`make bench-top`); `make target-latency`, beae372 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the ring node change's draw); 28 of 30, 19 of 20 before it | `make mutants-top`, 5ce5efc; top-23 whole run, 3dafeb3; mutants, 7764cf9 |
