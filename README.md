@@ -31,20 +31,23 @@ folder on another machine, passes its whole sign-off (SIGNOFF PASS, 29 checks) w
 figures as lane-8 to lane-10 (setup +4.14 ps, hold +3.15 ps). The top is not signed off.
 
 The current RTL's layout is run top-25 with its first ECO pass, top-25-eco
-(`runs/top_route25.rst`, picture `runs/top25eco_routed.png`), the top's final database for
-`make top-final`, the sign-off configuration and the pin tables. Two clock changes in the
-balance made it, each traced on the global routes (`runs/top_route24.rst`): the tree cells on
-the `core_clk` port's net stand beside the port (top-23 had left the ungated registers' root
-138 um away, reached with 298 ps of slew), and the tree builder's own delay buffers leave
-core_clk's tree before the balance (nine of them, about 230 ps, had held the whole tree late).
-The balance target on the global routes fell from 896.2 ps (top-23) to 679.7 ps, and setup
-after the repair there from -74.8 ps to -6.6 ps. Top-25-eco's whole sign-off ended SIGNOFF FAIL, 24 passed, failed only on levels, which looks for the lane's own sign-off run in the build folder of the checkout that runs it and found none in the second checkout used for the run; levels alone, run from the project's checkout, passes, which leaves slack, clocks, electrical and record open.
-Setup misses by 44.8 ps at SS on 9 endpoints (lane 0's credit loop, `mac_return` into
-`count[2]`; the lane-empty flags into `rd_en`; the landing register into lanes 0 and 7); hold
-by 16.5 ps at SS and 31.6 ps at FF in functional mode (26 endpoints at FF), 31.6 ps at FF in
-shift mode (134 endpoints); clock slew 75.4 ps at TT at `u_arbiter.slot[0]` (3 pins) and one
-data slew of 323.2 ps against 320 ps. Port register skew, bench, gatesim, equiv, crossings,
-lvs, ir and power pass. Run top-23, routed with no ECO, missed setup by 119.3 ps.
+(`runs/top_route25.rst`, picture `runs/top25eco_routed.png`), the top's final database for `make
+top-final`, the sign-off configuration and the pin tables. Two clock changes in the balance made
+it, each traced on the global routes (`runs/top_route24.rst`): the tree cells on the `core_clk`
+port's net stand beside the port (top-23 had left the ungated registers' root 138 um away,
+reached with 298 ps of slew), and the tree builder's own delay buffers leave core_clk's tree
+before the balance (nine of them, about 230 ps, had held the whole tree late). The balance
+target on the global routes fell from 896.2 ps (top-23) to 679.7 ps, and setup after the repair
+there from -74.8 ps to -6.6 ps. Top-25-eco's whole sign-off ended SIGNOFF FAIL, 24 passed,
+failed only on levels, which looks for the lane's own sign-off run in the build folder of the
+checkout that runs it and found none in the second checkout used for the run; levels and lock,
+run alone from the project's checkout, pass, which leaves slack, clocks, electrical and record
+open. Setup misses by 44.8 ps at SS on 9 endpoints (lane 0's credit loop, `mac_return` into
+`count[2]`; lane 4's `readable` flag into `rd_en`; the landing register into lanes 0 and 7);
+hold by 16.5 ps at SS and 31.6 ps at FF in functional mode (26 endpoints at FF), 31.6 ps at FF
+in shift mode (134 endpoints); clock slew 75.4 ps at TT at `u_arbiter.slot[0]` (3 pins) and one
+data slew of 323.2 ps against 320 ps. Port register skew, bench, gatesim, equiv, crossings, lvs,
+ir and power pass. Run top-23, routed with no ECO, missed setup by 119.3 ps.
 
 Top-22 and its ECO passes, below, are the layout of the frozen RTL before commit 5ce5efc. The
 third to sixth passes (`make top-touch2` to `make top-touch5`) worked on top-22's credit
@@ -55,7 +58,7 @@ Run top-22 (`runs/top_route22.rst`) cuts the rows under the band above the lanes
 lane-side registers through repeaters, and lets the flow repair hold between the two clocks,
 as the shift mode times it. Detailed routing ends with no violation; its whole sign-off read
 setup -40.2 ps at SS, hold -20.8 ps at FF on 314 endpoints in shift mode, port register skew
-48.9 ps at FF and 19 slew misses. ECO passes on it make the final database
+48.9 ps at FF and 19 slew misses. ECO passes on it made that layout's final database
 (`runs/top_eco22.rst`). `make top-eco` mends port register skew at both corners, repairs slew
 and setup on the extraction, puts hold cells at the failing endpoints' own pins, legalises only
 the cells that it changed, and routes every net again from its global route (run
