@@ -23,17 +23,19 @@ set edb_sink_plans [edb_far_sink_plan $::env(EDB_SKEW_SINK_SLEW) $::env(EDB_ECO_
   $::env(EDB_ECO_HOLD_MARGIN) $::env(EDB_CLOCK_SPLIT_BUFFER) $edb_skew_plans]
 edb_useful_skew_apply $edb_skew_plans $::env(EDB_CLOCK_DELAY_BUFFER)
 edb_far_sink_apply $edb_sink_plans $::env(EDB_CLOCK_SPLIT_BUFFER)
-# Hold again at the endpoints' own pins, as in the ECO's script, now that the delayed registers
-# capture later. The session times the new clock nets, each a few um long, without wires, and
-# the nets that lost a register with their extraction less that pin.
+# Hold again at the moved registers' own data pins, now that they capture later. The session
+# times the new clock nets, each a few um long, without wires, and the nets that lost a
+# register with their extraction less that pin.
 if {[info exists ::env(EDB_HOLD_CELLS)]} {
   unset_dont_use $::env(EDB_HOLD_CELLS)
 }
-edb_hold_endpoints skew $::env(EDB_ECO_HOLD_MARGIN) $::env(EDB_ECO_SETUP_MARGIN) $::env(EDB_HOLD_CELLS) 2
+edb_skew_hold [edb_skew_moved_pins $edb_skew_plans $edb_sink_plans] $::env(EDB_ECO_HOLD_MARGIN) \
+  $::env(EDB_ECO_SETUP_MARGIN) $::env(EDB_HOLD_CELLS)
 if {[info exists ::env(EDB_HOLD_CELLS)]} {
   set_dont_use $::env(EDB_HOLD_CELLS)
 }
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 eval [string range $edb_eco_text [expr {$edb_eco_at + 1}] end]

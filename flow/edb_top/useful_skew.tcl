@@ -189,6 +189,27 @@ proc edb_useful_skew_plan {target setup_margin hold_margin most guard master} {
   return $plans
 }
 
+# Put a buffer of the given master between a net and some of its loads, at a place. The buffer
+# is placed before it is connected, so that no timing update in the session sees it at the
+# die's origin: on top-25-touch's skew session, a buffer connected first and placed after
+# (edb_insert_buffer in flow/edb_top/clock_balance.tcl) left the session reading -1,427.9 ps of
+# setup until routing.
+proc edb_skew_insert {master_name name feed loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
 # Build the plan's chains of delay buffers, each at its register's place for legalisation
 proc edb_useful_skew_apply {plans master} {
   set block [ord::get_db_block]
@@ -201,7 +222,7 @@ proc edb_useful_skew_apply {plans master} {
     set feed [$clock_pin getNet]
     # The clock net that loses the register is routed again with the changed cells' nets
     for {set n 0} {$n < $count} {incr n} {
-      set buffer [edb_insert_buffer $master [edb_free_name edb_skewdelay] $feed [list $clock_pin] $x $y]
+      set buffer [edb_skew_insert $master [edb_free_name edb_skewdelay] $feed [list $clock_pin] $x $y]
       set feed [[$buffer findITerm Y] getNet]
       incr added
     }
@@ -305,10 +326,95 @@ proc edb_far_sink_apply {plans master} {
       set y [expr {$y + $py}]
     }
     set count [llength $far]
-    edb_insert_buffer $master [edb_free_name edb_clksplit] $net $far \
+    edb_skew_insert $master [edb_free_name edb_clksplit] $net $far \
       [expr {int($x / $count)}] [expr {int($y / $count)}]
     puts "Clock slew: $net_name hands $count register clock pins to a buffer of their own"
     incr split
   }
   return $split
+}
+
+# The data pins of the registers that the plans move, for the hold repair that follows the edit
+proc edb_skew_moved_pins {skew_plans sink_plans} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach plan $skew_plans {
+    lappend names [lindex $plan 0]
+  }
+  foreach plan $sink_plans {
+    foreach pin [lindex $plan 1] {
+      lappend names [[[$block findITerm $pin] getInst] getName]
+    }
+  }
+  set pins {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in {CLK SE}} continue
+      lappend pins [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+# Hold at the moved registers' own data pins only, with cells at each pin as
+# flow/edb_top/hold_endpoint.tcl puts them: the fastest cell first, then the slowest that keeps
+# setup at `keep` ps, up to two a pin. A pin whose setup is under `keep` plus 20 ps gets none, so
+# that no cell is ever taken out again: on top-25-touch's skew session, the hold repair over
+# every endpoint took out again the cells that it had put at two credit registers' data pins
+# (remove_buffers), and the incremental global routing left the nets that those removals joined
+# without a route, so that detailed routing ended with unrouted nets.
+proc edb_skew_hold {pins margin keep cells} {
+  set index 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set before [edb_trim_slack $pin min]
+    if {$before >= $margin} continue
+    if {[edb_trim_slack $pin max] < $keep + 20} {
+      puts [format "Skew hold: %s %.1f ps, setup %.1f ps leaves no room, left" $name $before [edb_trim_slack $pin max]]
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set load $pin
+    set added {}
+    for {set n 0} {$n < 2} {incr n} {
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins $load -location $location \
+        -buffer_name "skew_hold_$index" -net_name "skew_hold_net_$index"
+      incr index
+      set cell ""
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set cell [[$iterm getInst] getName]
+        }
+      }
+      if {$n > 0} {
+        # The second cell goes ahead of the first
+        set cell ""
+        foreach iterm [[[sta::sta_to_db_pin $load] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set cell [[$iterm getInst] getName]
+          }
+        }
+      }
+      if {![string match "skew_hold_*" $cell]} {
+        error "Skew hold: no new cell drives [get_full_name $load] ($cell)"
+      }
+      set inst [get_cells $cell]
+      set chosen [lindex $cells 0]
+      foreach master $cells {
+        replace_cell $inst $master
+        if {[edb_trim_slack $pin max] < $keep} break
+        set chosen $master
+        if {[edb_trim_slack $pin min] >= $margin} break
+      }
+      replace_cell $inst $chosen
+      lappend added $chosen
+      if {[edb_trim_slack $pin min] >= $margin || [edb_trim_slack $pin max] < $keep + 20} break
+      set load [get_pins $cell/A]
+    }
+    puts [format "Skew hold: %s %.1f to %.1f ps, setup %.1f ps, cells %s" $name $before \
+      [edb_trim_slack $pin min] [edb_trim_slack $pin max] [join $added +]]
+  }
 }
