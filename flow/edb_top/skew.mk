@@ -1,5 +1,9 @@
 # Top timing ECO, third pass: useful skew at the remaining setup misses
 
+# Left out of the build (flow/edb_top/top.mk): on top-25-touch this pass came back from routing
+# with setup -75.6 ps against -19.6 ps before it (runs/top_route25.rst), so the final database is
+# top-25-touch's; the pass runs at commit 55fa932.
+
 # The same small ECO on the second pass's routed database and extraction (make top-touch,
 # flow/edb_top/eco.mk), with one more step last in its session: registers whose data pins
 # still miss the setup margin get delay buffers ahead of their clock pins, where the paths that

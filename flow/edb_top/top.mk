@@ -20,11 +20,11 @@ TOP_PLACE_ABSTRACT_FILES = $(TOP_PLACE_ABSTRACT)/edb_lane.lef $(TOP_PLACE_ABSTRA
 TOP_BUILD = build/edb_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
 # The top's final database, which sign-off, make signoff, the hand-off, the pin orders, the scan
-# simulation and the targets read: the first ECO pass's (make top-eco, flow/edb_top/eco.mk) on
-# the routed database
-TOP_FINAL_VARIANT = eco
+# simulation and the targets read: the second ECO pass's (make top-touch, flow/edb_top/eco.mk),
+# after the first (make top-eco) on the routed database
+TOP_FINAL_VARIANT = touch
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/$(TOP_FINAL_VARIANT)
-TOP_FINAL_DONE = $(TOP_BUILD)/eco.done
+TOP_FINAL_DONE = $(TOP_BUILD)/touch.done
 
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edb_top/config.mk \
@@ -170,11 +170,12 @@ top-route: $(TOP_BUILD)/route.done
 
 # Top timing ECO on the routed database (its settings and rules are in flow/edb_top/eco.mk)
 include flow/edb_top/eco.mk
-# The third pass, useful skew at the setup misses that sizing leaves
-include flow/edb_top/skew.mk
 # The third to sixth ECO passes (flow/edb_top/touch2.mk to touch5.mk) worked on the MAC credit
 # registers of top-22, the layout of the RTL before commit 5ce5efc, and run at commit 9bd11a5.
 # The current layout does not use them, so they are left out of the build.
+# A third pass on top-25-touch, useful skew and clock-pin slew (flow/edb_top/skew.mk), came back
+# from routing with setup -75.6 ps against top-25-touch's -19.6 ps; the final database does not
+# use it, so it is left out of the build and runs at commit 55fa932.
 top-final: $(TOP_FINAL_DONE)
 .PHONY: top-final
 
