@@ -12,8 +12,8 @@ at the ports in the Interface document.
 Clocks
 ------
 
-Pin positions in this document are those of run top-22-touch4, the final database of the RTL before commit 5ce5efc (the same
-as top-22's and top-11's).
+Pin positions in this document are those of run top-25-touch, the current RTL's final database
+(the same as top-22-touch4's, top-22's and top-11's).
 
 ==============  =================================  ==============================================
 Pin             Where                              Connect to
@@ -164,7 +164,7 @@ Scan and test pins
 Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. For k below 32, chain k is
 chain ``k mod 4`` of lane ``k div 4``. Chains 32 to 35 are the top's, and chain 35 holds the
 ring domain. Lengths and polarity are those that the scan shift simulation measured on run
-top-22-touch4's routed netlist with the lane's netlist of run lane-9 in each lane (``make
+top-25-touch's routed netlist with the lane's netlist of run lane-11 in each lane (``make
 scan-sim``):
 
 ============  =========  ===========  =================================
@@ -172,7 +172,7 @@ Chains        Clock      Flops each   Value at ``scan_out``
 ============  =========  ===========  =================================
 0 to 31       core       803          inverted from ``scan_in``
 32 to 34      core       1,106        as shifted in
-35            ring       1,135        inverted from ``scan_in``
+35            ring       1,136        as shifted in
 ============  =========  ===========  =================================
 
 During shift, hold ``test_mode`` and ``scan_en`` at 1 and drive the 100 MHz scan clock on both
@@ -203,9 +203,9 @@ The drops of the two levels add, so the specification's 3% static drop per rail 
 Drop                             Share       Reached (estimate)
 ===============================  ==========  =========================================
 inside a lane                    1%          VDD 0.54%, VSS 0.52% (run lane-7)
-top alone                        2%          1.27% worst rail (run top-22-touch4)
-at each lane's pins, combined    3%          1.75% worst (run top-22-touch4 with
-                                             lane-9, ``make targets``)
+top alone                        2%          1.23% worst rail (run top-25-touch)
+at each lane's pins, combined    3%          1.75% worst (run top-25-touch with
+                                             lane-11, ``make targets``)
 ===============================  ==========  =========================================
 
 Pin orders
@@ -214,7 +214,7 @@ Pin orders
 The tables in ``doc/pins/`` give every pin of the wide edges with its layer and x position,
 west to east. ``make pin-order`` writes them from the final databases of both levels with
 ``scripts/pin_order.tcl``, and each table names the database and run it was read from. The
-figures below are from runs top-22 and lane-9; top-22-touch4's tables give the same positions.
+figures below are from runs top-22 and lane-9; top-25-touch's tables give the same positions.
 
 ================================  ============================================================
 Table                             Edge
@@ -273,7 +273,9 @@ target needs both levels routed, and the SPEF comes from each level's last whole
 after both whole sign-off runs (2 minutes 25 seconds; runs/top_route22.rst lists what it
 built), on run top-22-touch with lane-9 (3 minutes 3 seconds), and again on the final
 database, run top-22-touch4, with lane-9, after top-22-touch4's whole sign-off run (2 minutes
-39 seconds, the same twelve views a level; runs/top_eco22.rst).
+39 seconds, the same twelve views a level; runs/top_eco22.rst), and on the current RTL's final
+database, run top-25-touch, with lane-11, after top-25-touch's whole sign-off run (2 minutes 9
+seconds, twelve views a level; runs/top_route25.rst).
 It has not run from a fresh checkout, and the top is not signed off.
 
 .. list-table::
@@ -314,8 +316,8 @@ It has not run from a fresh checkout, and the top is not signed off.
      - ``constraints/`` of the commit you build.
 
 The lane's views, its SPEF included, come from the lane's final routed database and its
-whole sign-off run; run lane-9 passed it. The top's come from its final routed database and its
-last whole sign-off run, those of run top-22-touch4. The top is not signed off (see Known
+whole sign-off run; runs lane-9 and lane-11 passed it. The top's come from its final routed
+database and its last whole sign-off run, those of run top-25-touch. The top is not signed off (see Known
 limits), so views made from it serve floorplanning and early timing only.
 
 Read the SDC files from the root of a checkout. Each sources ``constraints/edb_common.sdc`` by
@@ -328,7 +330,7 @@ with twice the common derate. These figures therefore rest on it and are estimat
 * the timing of every path into or out of a RAM, in the lane's sign-off and in flat timing
   (the read stages at t+3 and t+4, and the RAM write),
 * the power of each lane (34.72 mW at TT in the workload, run lane-7) and of the top with its
-  lanes (323.36 mW, run top-22-touch4; 323.06 mW on top-22),
+  lanes (322.6 mW, run top-25-touch; 323.36 mW on top-22-touch4),
 * every static drop figure above, which counts 1.5 mW per RAM.
 
 No lane port reaches a RAM without a register between, so the port arcs of the lane's
@@ -337,26 +339,24 @@ Liberty views do not pass through the RAM's model.
 Known limits
 ------------
 
-* The figures in this document, the pin tables and the hand-off views were made from run
-  top-22-touch4, the layout of the RTL before commit 5ce5efc. The current RTL's final database
-  is run top-25-eco (``runs/top_route25.rst``), built with the same floorplan and pin script;
-  ``make pin-order``, ``make port-slack``, ``make scan-sim``, ``make targets`` and ``make
-  handoff`` have not yet run on it, so its figures here are not yet measured, and its scan
-  chain 35 holds one flop more (the ring node's ``ecc_copied``).
-* The top is not signed off. Top-22-touch4's database is top-22's routed
-  database after the ECO passes of runs/top_eco22.rst: ``make top-eco`` routes every net again,
-  and ``make top-touch`` to ``make top-touch4`` each route only the changed cells' nets and their
-  neighbours' again; touch3 and touch4 clock each MAC credit register over its own repeated chain
-  from its leaf of the tree. Its whole sign-off passes electrical (slew, capacitance), clocks
-  (port register skew), placement, lvs, routing, drc, ir and 21 other checks. Slack misses on
-  five endpoints, listed in ``signoff/pending``: setup -3.1 ps at SS (``cell_bytes[0]`` into
-  the landing register), hold -3.0 ps at SS in functional mode and -7.5 ps in shift mode
-  (``mac_credit[1]`` into lane 1's credit register, whose window between setup and hold at SS
-  is narrower than a hold cell's step), and -0.8 ps at FF in shift mode (into
-  ``u_active.port_lanes[46]``). Specification, section Budgets, gives its figures at the ports
-  and lane pins (``runs/excerpts/top22touch4_port_slack.txt``, ``make port-slack``). Flat
-  timing over both levels reads setup -5.8 ps and hold -29.5 ps at SS, and passes at FF in
-  functional mode (runs/excerpts/top22touch4_flat_timing.txt).
+* The top is not signed off. Its final database, run top-25-touch (``runs/top_route25.rst``), is
+  top-25's routed database after two ECO passes: ``make top-eco`` routes every net again and
+  ``make top-touch`` only the changed cells' nets and their neighbours'. Its whole sign-off ends
+  SIGNOFF OPEN: lvs, drc, routing, ir and 22 other checks pass, and port register skew passes at
+  every corner; slack, clock-pin slew and one data slew pin miss, each listed in
+  ``signoff/pending``. Setup misses by 19.6 ps at SS on 6 endpoints (lane 0's credit loop,
+  ``mac_return`` into ``count[2]``, and under 7 ps on ``cell_port[2]`` and three ``mac_credit``
+  inputs), hold by 14.0 ps at SS, 8.4 ps at TT and 10.5 ps at FF; clock slew reaches 75.7 ps at
+  TT at three register clock pins against 60 ps, and one scan input 322.2 ps against 320 ps.
+  Over both levels the port registers' clock arrivals spread 48.2 ps from their mean against
+  44.45 ps (``make target-clock``). The figures at the ports and lane pins are in
+  ``runs/excerpts/top25touch_port_slack.txt`` (``make port-slack``); Specification, section
+  Budgets, still gives those of run top-22-touch4, the layout of the RTL before commit 5ce5efc.
+  Flat timing over both levels reads setup -19.0 ps at SS in functional mode (5 endpoints; the
+  broadcast misses into lanes 0 and 7 by 2.2 and 5.0 ps and meets into lanes 1 to 6), hold -27.7
+  ps at SS (22 endpoints, the cell bus inputs into the occupancy counters), -30.0 ps at SS in
+  shift mode and -10.5 ps at FF (8 endpoints in functional mode, 21 in shift mode;
+  ``runs/excerpts/top25touch_flat_timing.txt``).
 * A single-lane port accepts a second full cell only ``16 - STAGE_DEPTH`` cycles after the
   first, 4 cycles at the built depth of 12. ``cell_ready`` enforces the spacing, so a source
   that follows ``cell_ready`` loses no cell.

@@ -561,7 +561,7 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - :doc:`top_route25`
    * - top-25-eco
      - edb_top
-     - 27e5b42 (the top's final database)
+     - 27e5b42
      - ``make top-eco`` on top-25 (every net routed again), whole sign-off (SIGNOFF FAIL, 24 passed: levels failed in the second checkout and passes alone from the project's; slack, clocks, electrical open)
      - -29.73 (session, after repair), -44.81 (final report), -44.8 (sign-off, SS)
      - -423.3 (final report)
@@ -569,4 +569,37 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 0
      - 0 after detailed routing (9 passes, 34 minutes); deck passes
      - 776 cells new, resized or moved
+     - :doc:`top_route25`
+   * - top-25-touch
+     - edb_top
+     - 7446ffe (the top's final database)
+     - ``make top-touch`` on top-25-eco (4,017 nets routed again), whole sign-off (SIGNOFF OPEN, 26 passed; slack, clocks, electrical and record open)
+     - -21.16 (session, after repair), -19.56 (final report), -19.6 (sign-off, SS func; 6 endpoints)
+     - -42.3 (final report)
+     - -9.95 (session, after repair), -13.99 (final report), -14.0 (sign-off, SS), -10.5 (sign-off, FF; 7 endpoints in func, 21 in shift mode)
+     - 0
+     - 0 after detailed routing (12 passes, 36 minutes); deck passes
+     - 310 cells new, resized or moved
+     - :doc:`top_route25`
+   * - top-25-skew, first try
+     - edb_top
+     - 5dcb23c
+     - ``make top-skew`` on top-25-touch; detailed routing ended after 57 minutes with unrouted nets, and no database was written
+     - -19.56 (session, before the skew step)
+     - not read
+     - -12.17 (session, after the skew step)
+     - 0
+     - 0 violations after detailed routing, two nets without a route
+     - 709 cells new, resized or moved
+     - :doc:`top_route25`
+   * - top-25-skew
+     - edb_top
+     - 55fa932
+     - ``make top-skew`` on top-25-touch (5,527 nets routed again); no sign-off, since its final report was worse than top-25-touch's
+     - -19.56 (session, before the skew step), -75.56 (final report)
+     - -301.2 (final report)
+     - -16.13 (session, after repair), -18.69 (final report)
+     - 0
+     - 0 after detailed routing (17 passes, 68 minutes)
+     - 711 cells new, resized or moved
      - :doc:`top_route25`
