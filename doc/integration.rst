@@ -349,10 +349,9 @@ Known limits
   inputs), hold by 14.0 ps at SS, 8.4 ps at TT and 10.5 ps at FF; clock slew reaches 75.7 ps at
   TT at three register clock pins against 60 ps, and one scan input 322.2 ps against 320 ps.
   Over both levels the port registers' clock arrivals spread 48.2 ps from their mean against
-  44.45 ps (``make target-clock``). The figures at the ports and lane pins are in
-  ``runs/excerpts/top25touch_port_slack.txt`` (``make port-slack``); Specification, section
-  Budgets, still gives those of run top-22-touch4, the layout of the RTL before commit 5ce5efc.
-  Flat timing over both levels reads setup -19.0 ps at SS in functional mode (5 endpoints; the
+  44.45 ps (``make target-clock``). Specification, section Budgets, gives its figures at the
+  ports and lane pins (``runs/excerpts/top25touch_port_slack.txt``, ``make port-slack``). Flat
+  timing over both levels reads setup -19.0 ps at SS in functional mode (5 endpoints; the
   broadcast misses into lanes 0 and 7 by 2.2 and 5.0 ps and meets into lanes 1 to 6), hold -27.7
   ps at SS (22 endpoints, the cell bus inputs into the occupancy counters), -30.0 ps at SS in
   shift mode and -10.5 ps at FF (8 endpoints in functional mode, 21 in shift mode;

@@ -246,17 +246,18 @@ Budgets
 Port budgets count from the mean clock arrival at the port registers, as the sign-off times
 them, so clock insertion delay is not part of them. The clock arrivals of the port registers
 must then lie within 5% of the period of their mean (44.45 ps). They lie within 39.6 ps in the
-lane (run lane-7); in the top within the limit at SS, TT and FF (run top-22-touch4, the
-sign-off's clocks check; run top-22 had 48.9 ps at FF), and within 40.6 ps over both
-levels (run top-22-touch4 with lane-9, ``make target-clock``). In shift mode every port of both levels has
+lane (run lane-7) and in the top within the limit at SS, TT and FF (run top-25-touch, the
+sign-off's clocks check; run top-22 had 48.9 ps at FF). Over both levels they lie within 48.2
+ps, over the limit (run top-25-touch with lane-11, ``make target-clock``; run top-22-touch4
+with lane-9: 40.6 ps). In shift mode every port of both levels has
 5.0 ns in and out, half the shift period.
 
 The figures below are the worst slack, in ps, of the paths that start or end at each port,
 from the sign-off's timing reports. Setup is given at SS. Hold is given at the worse of SS and
 FF, with the corner named where it is FF. The lane's figures are from run lane-7, which signed
 off. The top's, at its ports and at the lane pins, are from the whole sign-off of run
-top-22-touch4, the final database of the RTL before commit 5ce5efc, which is not signed off, read by ``make port-slack``
-(excerpt in ``runs/excerpts/top22touch4_port_slack.txt``).
+top-25-touch, the current RTL's final database, which is not signed off, read by ``make
+port-slack`` (excerpt in ``runs/excerpts/top25touch_port_slack.txt``).
 
 Lane ports
 ~~~~~~~~~~
@@ -271,47 +272,47 @@ The functional budgets and what each level reached:
      - Budget (functional)
      - Lane's part, top's part
      - Lane, setup and hold (run lane-7)
-     - Top at the lane pins, setup at SS and hold (run top-22-touch4)
+     - Top at the lane pins, setup at SS and hold (run top-25-touch)
    * - ``bus_data``, ``bus_start``, ``bus_end``, ``bus_bytes``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +36.2, +31.6
-     - +30.4 (lane 0), +98.8 at FF (lane 4)
+     - +12.5 (lane 0), +64.3 at FF (lane 4)
    * - ``lane_take``, ``lane_width``, ``lane_index``, ``rd_en``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +4.6 (``lane_take`` into a word clock gate), +19.9 at FF
-     - +62.7 (lane 1), +50.9 at FF (lane 5)
+     - +75.4 (lane 1), +34.4 at FF (lane 4)
    * - ``inj_en``, ``inj_pos_a``, ``inj_pos_b``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +148.9, +14.7 at FF
-     - +56.3 (lane 0), +83.7 at FF (lane 4)
+     - +44.1 (lane 0), +55.0 at FF (lane 4)
    * - ``core_rst``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +179.7, +15.0 at FF
-     - +182.9 (lane 7), +47.8 at FF (lane 3)
+     - +168.9 (lane 7), +73.5 at FF (lane 3)
    * - ``ecc_corrected``, ``ecc_uncorrectable``, ``rd_filler``
      - output delay 600 ps
      - 264 ps, 600 ps
      - +50.4, +84.3 at FF
-     - +170.3, +17.2
+     - +150.3, +2.6 at FF
    * - ``mac_word``
      - output delay 700 ps
      - 164 ps, 120 ps
      - +11.7, +47.1 at FF
-     - +109.0, +29.6 at FF (at the top's ``mac_word`` pins)
+     - +113.4, +28.9 at FF (at the top's ``mac_word`` pins)
    * - ``scan_in``
      - input delay 600 ps
      - 264 ps, none
      - +33.1, +3.9 at FF
-     - setup not timed, +19.8 at FF (lane 0)
+     - setup not timed, +36.8 at FF (lane 0)
    * - ``scan_out``
      - output delay 600 ps
      - 264 ps, none
      - +54.9, +44.2 at FF
-     - setup not timed, +65.1 at FF
+     - setup not timed, +55.5 at FF
    * - ``scan_en``
      - none, held by case analysis in both modes
      - none
@@ -340,10 +341,10 @@ setup. Their hold stays checked. ``scan_en`` has no budget at either level, sinc
 analysis holds it at 0 in functional mode and at 1 in shift mode. The flow alone leaves it
 free, with an input delay of 889 - 5000 ps that gives it the shift budget, so that it is
 buffered and repaired. In shift mode the lane reached +4,715.6 setup and +3.9 hold at FF
-(run lane-7). The top's shift paths miss hold by -7.5 ps at SS (``mac_credit[1]`` into lane
-1's credit register) and -0.8 ps at FF (into ``u_active.port_lanes[46]``), and at the lane pins
-have +17.2 ps at SS and +12.7 ps at FF (lane 0's ``scan_in``); every path's setup has over 3.5
-ns (run top-22-touch4).
+(run lane-7). The top's shift paths miss hold by -14.0 ps at SS (``u_active.charge[24]`` into
+port 0's bucket) and -10.5 ps at FF (``readable_count[6]`` into ``readable_count[7]`` of lane
+3's occupancy counter), and at the lane pins have +98.4 ps at SS and +27.5 ps at FF (lane 0's
+``scan_in``); every path's setup has over 3.5 ns (run top-25-touch).
 
 One constraint set for eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,27 +355,29 @@ lane instance's pins by the lane's Liberty view. ``make flat-timing`` links eigh
 the lane's netlist into the top, reads the lane's extracted parasitics once for each instance,
 and reports the broadcast, the read path and the hold of every lane instance separately.
 
-In run top-22-touch4 with lane-9 (flat timing, ``runs/excerpts/top22touch4_flat_timing.txt``)
+In run top-25-touch with lane-11 (flat timing, ``runs/excerpts/top25touch_flat_timing.txt``)
 the lane's own stages, t+2 to t+5, read the same in all eight instances (t+5 is the tightest at
 +111.6 ps at SS, and t+3 and t+4 rest on the RAM's typical view). The read enable into each
-lane (t+1, +502.0 ps and more) and each lane's word to the top's pins (t+6, +75.0 ps and more)
-meet in every lane, and so does the broadcast at SS, lane 0 the latest at +6.4 ps and lane 7 at
-+12.6 ps (run top-22 missed into lanes 0 and 7 by -24.4 and -44.2 ps). FF in functional mode
-passes (setup +114.4 ps, hold +1.3 ps). Flat timing still misses at SS: setup at ``cell_ready[5]``
-(-5.8 ps) and hold on 39 endpoints of the top (-29.5 ps, the credit registers and the cell bus
-inputs into the occupancy counters, whose input budgets flat timing counts from the mean over
-both levels' registers), and in shift mode -29.5 ps at SS and -0.8 ps at FF. No miss lies
-inside a lane or on its pins. Flat timing that closes at both corners is what shows the one
-constraint set to hold in all eight placements, and run top-22-touch4 does not yet show it.
+lane (t+1, +493.4 ps and more) and each lane's word to the top's pins (t+6, +78.5 ps and more)
+meet in every lane. The broadcast at SS meets into lanes 1 to 6 and misses into lane 0 by 2.2
+ps and lane 7 by 5.0 ps (run top-22-touch4 met into every lane, lane 0 the latest at +6.4 ps).
+FF in functional mode passes setup (+124.2 ps) and misses hold by 10.5 ps. Flat timing misses
+at SS: setup on 5 endpoints (-19.0 ps on lane 0's credit loop; the broadcast into lanes 0 and 7,
+-5.0 ps at worst; ``rd_en[1]``, -0.4 ps) and hold on 22 endpoints of the top (-27.7 ps, the cell bus inputs
+into the occupancy counters, whose input budgets flat timing counts from the mean over both
+levels' registers), and in shift mode -30.0 ps at SS and -10.5 ps at FF. No hold miss lies
+inside a lane. Flat timing that closes at both corners is what shows the one constraint set to
+hold in all eight placements, and run top-25-touch does not yet show it.
 
 Top ports
 ~~~~~~~~~
 
-The figures are from the whole sign-off of run top-22-touch4, the final database of the RTL before commit 5ce5efc, read by
-``make port-slack`` (``scripts/port_slack.tcl``), which folds a bus's bits into one row, so
-chain 35's scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run top-22-touch4
-is not signed off: the cell bus misses setup by 3.1 ps at SS (``cell_bytes[0]``) and
-``mac_credit`` misses hold by 3.0 ps at SS (lane 1's credit register).
+The figures are from the whole sign-off of run top-25-touch, the current RTL's final database,
+read by ``make port-slack`` (``scripts/port_slack.tcl``), which folds a bus's bits into one
+row, so chain 35's scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run
+top-25-touch is not signed off: at SS the cell bus misses setup by 6.5 ps (``cell_port`` into
+lane 5's occupancy counter) and hold by 1.6 ps (``cell_bytes``), and ``mac_credit`` misses
+setup by 3.0 ps (lane 2's credit register).
 
 .. list-table::
    :header-rows: 1
@@ -388,64 +391,64 @@ is not signed off: the cell bus misses setup by 3.1 ps at SS (``cell_bytes[0]``)
    * - ``cell_valid``, ``cell_data``, ``cell_port``, ``cell_start``, ``cell_end``,
        ``cell_bytes``
      - input delay 400 ps
-     - -3.1
-     - +167.9
-     - +4.5
-     - +15.4
+     - -6.5
+     - +166.4
+     - -1.6
+     - +6.7
    * - ``cell_ready``
      - output delay 400 ps
-     - +22.2
-     - +270.1
-     - +155.0
-     - +40.4
+     - +93.4
+     - +276.5
+     - +148.6
+     - +44.6
    * - ``mac_word``
      - output delay 580 ps
-     - +109.0
-     - +156.0
-     - +71.0
-     - +29.6
+     - +113.4
+     - +153.3
+     - +62.0
+     - +28.9
    * - ``mac_credit``
      - input delay 580 ps
-     - +14.7
-     - +103.3
      - -3.0
-     - +14.2
+     - +118.6
+     - +30.3
+     - +9.7
    * - ``ring_in_valid``, ``ring_in_data``
      - input delay 2.0 ns
-     - +591.8
-     - +1,102.7
-     - +67.0
-     - +68.4
+     - +597.7
+     - +1,093.8
+     - +120.6
+     - +84.7
    * - ``ring_out_valid``, ``ring_out_data``
      - output delay 2.0 ns
-     - +1,482.1
-     - +1,670.5
-     - +263.2
-     - +152.6
+     - +1,544.5
+     - +1,689.6
+     - +221.0
+     - +123.3
    * - ``core_rst_n``
      - input delay 400 ps
-     - +66.9
-     - +215.2
-     - +124.8
-     - +74.6
+     - +101.3
+     - +247.4
+     - +116.5
+     - +55.4
    * - ``ring_rst_n``
      - input delay 2.0 ns
-     - +1,644.0
-     - +1,747.0
-     - +73.3
-     - +55.9
+     - +1,627.6
+     - +1,726.2
+     - +121.1
+     - +89.4
    * - ``scan_in[35:0]``
      - input delay 400 ps (chain 35: 2.0 ns), setup not timed
      - none
      - none
-     - +78.8
-     - +19.8
+     - +108.6
+     - +36.8
    * - ``scan_out[35:0]``
      - output delay 400 ps (chain 35: 2.0 ns), setup not timed
      - none
      - none
-     - +142.2
-     - +65.1
+     - +106.8
+     - +55.5
    * - ``scan_in[35]``, ``scan_out[35]``
      - 2.0 ns in and out (ring domain), setup not timed
      - in the rows above

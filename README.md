@@ -135,9 +135,6 @@ Open items, in the order the next pass takes them.
   cell-bus inputs, is what cost it (-75.6 ps). The next pass is the same clock steps with the
   hold repair limited to the endpoints that they move. The mac_credit inputs into the credit
   registers keep a window of setup plus hold under a hold cell's step, as on top-22.
-- The Specification's Budgets section gives the port and lane-pin slack of run top-22-touch4;
-  top-25-touch's figures are in `runs/excerpts/top25touch_port_slack.txt` (`make port-slack`)
-  and have not been written into it.
 - Slack on top-22-touch4, the frozen RTL's final database: five endpoints miss by 7.5 ps at most
   (`signoff/pending`). Lane 1's credit register has a window of setup plus hold at SS of
   about 7 to 13 ps, under a hold cell's step; `make top-touch5` moves the credit registers'
