@@ -190,10 +190,10 @@ proc edb_useful_skew_plan {target setup_margin hold_margin most guard master} {
 }
 
 # Put a buffer of the given master between a net and some of its loads, at a place. The buffer
-# is placed before it is connected, so that no timing update in the session sees it at the
-# die's origin: on top-25-touch's skew session, a buffer connected first and placed after
-# (edb_insert_buffer in flow/edb_top/clock_balance.tcl) left the session reading -1,427.9 ps of
-# setup until routing.
+# is placed before it is connected (edb_insert_buffer in flow/edb_top/clock_balance.tcl connects
+# first), so that no timing update in the session sees it at the die's origin. Both tries of
+# make top-skew read -1,427.9 ps of worst setup right after the edit, with either order, while
+# no path group's worst path showed it; the cause was not traced.
 proc edb_skew_insert {master_name name feed loads x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
