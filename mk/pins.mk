@@ -7,7 +7,7 @@ PIN_LANE_ODB ?= $(LANE_ECO_RESULTS)/6_final.odb
 # Name the run that made each database, since the tables carry it in their header.
 # Change these together with the databases.
 PIN_TOP_RUN ?= top-25-touch
-PIN_LANE_RUN ?= lane-9
+PIN_LANE_RUN ?= lane-11
 
 PIN_DIR ?= doc/pins
 PIN_OPENROAD = openroad -no_init -no_splash -threads 2 -exit

@@ -170,6 +170,8 @@ top-route: $(TOP_BUILD)/route.done
 
 # Top timing ECO on the routed database (its settings and rules are in flow/edb_top/eco.mk)
 include flow/edb_top/eco.mk
+# The third ECO pass, named edits on top-25-touch (flow/edb_top/mend.mk)
+include flow/edb_top/mend.mk
 # The third to sixth ECO passes (flow/edb_top/touch2.mk to touch5.mk) worked on the MAC credit
 # registers of top-22, the layout of the RTL before commit 5ce5efc, and run at commit 9bd11a5.
 # The current layout does not use them, so they are left out of the build.
