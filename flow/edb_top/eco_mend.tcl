@@ -30,6 +30,7 @@ global_route -start_incremental -allow_congestion
 source $::env(EDB_TOP_DIR)/mend.tcl
 source $::env(EDB_TOP_DIR)/mend_edits.tcl
 edb_mend_apply $edb_mend_edits
+edb_mend_clear_around $edb_mend_clear_around $edb_mend_clear_reach
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end

@@ -186,3 +186,54 @@ proc edb_mend_apply {edits} {
     [dict get $counts swap] swaps of the same outline, [dict get $counts resize] resized cells"
   return $swapped
 }
+
+# Clear the wires of the signal nets on the named cells and on every cell within `reach` um of
+# them, clock nets left out, so that they are routed again with the changed cells' nets. In the
+# pass's first four tries detailed routing stopped with DRT-1231 (no access point) on
+# u_landing.bus_data[511]'s scan enable pin, which no edit touched, whether or not that pin's
+# net was routed again; the router computes access points only for the pins of the nets that it
+# routes, so the cells around that pin are given to it together.
+proc edb_mend_clear_around {names reach} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set boxes {}
+  foreach name $names {
+    set plain [string map {\\ {}} $name]
+    set inst [$block findInst $plain]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $plain]]
+    }
+    if {$inst eq "NULL"} {
+      error "Mend: no cell $name to clear around"
+    }
+    lappend boxes [$inst getBBox]
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach other $boxes {
+      if {[$box xMax] >= [$other xMin] - $reach && [$box xMin] <= [$other xMax] + $reach &&
+          [$box yMax] >= [$other yMin] - $reach && [$box yMin] <= [$other yMax] + $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "Mend: the wires of $cleared signal nets on and around [llength $names] cells cleared ([dict size $nets] nets)"
+}

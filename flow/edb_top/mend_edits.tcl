@@ -143,3 +143,8 @@ lappend edb_mend_edits {swap u_trunk6_bus_data_962 BUFx4f_ASAP7_75t_SL}
 lappend edb_mend_edits {swap u_trunk7_bus_data_962 BUFx4f_ASAP7_75t_SL}
 lappend edb_mend_edits {swap u_trunk6_bus_data_360 BUFx6f_ASAP7_75t_SL}
 lappend edb_mend_edits {swap u_trunk1_bus_data_373 BUFx6f_ASAP7_75t_SL}
+
+# The cells around which every signal net is routed again (edb_mend_clear_around in
+# flow/edb_top/mend.tcl), and the reach in um
+set edb_mend_clear_around [list {u_landing.bus_data[511]$_DFF_P_}]
+set edb_mend_clear_reach 1.5
