@@ -12,8 +12,7 @@ at the ports in the Interface document.
 Clocks
 ------
 
-Pin positions in this document are those of run top-25-touch, the current RTL's final database
-(the same as top-22-touch4's, top-22's and top-11's).
+Pin positions in this document are those of run top-25-mend2, the current RTL's final database.
 
 ==============  =================================  ==============================================
 Pin             Where                              Connect to
@@ -28,22 +27,23 @@ Each clock pin is the root of its own tree. The ``core_clk`` tree drives the top
 and the clock pin of each lane, which sits at the middle of the lane's north edge (50.508 um
 from the lane's west edge, on M5) and is the root of the lane's own tree. A BUFx12f beside
 each lane's pin drives it, with delay buffers ahead of it, so that the pin is clocked ahead of
-the top's registers by the lane's insertion delay with the 5% late derate, 271.2 ps. The
+the top's registers by the lane's insertion delay with the 5% late derate, 271.2 ps. Lane 1's
+pin has one BUFx4 more between that buffer and the pin, which brings its port registers within
+the spread that Specification, section Budgets, allows over both levels. The
 insertion delay is 258.3 ps at SS in the lane's slow view of run lane-7, the mean of its
 shortest and longest clock paths (190.8 and 325.9 ps). The read enable registers above each
 lane and the credit capture registers below it are clocked from that lane's branch. A register
 more than 30 um from the lane's clock buffer is reached through a chain of repeaters, one each
 30 um, down the channel beside the lane on the side of its pins (for lane 0, the strip at the
 core's west edge), so that its clock path is made of cells like the rest of the tree and keeps
-its place against the other registers at every corner. In run top-20 the credit registers were
-fed over about 140 um of plain wire, and a register balanced at SS was clocked about 80 ps
-early at SS and 83 ps late at FF against the reference register. The ``ring_clk`` tree is balanced to the core's arrival, because both pins carry the
+its place against the other registers at every corner; over plain wire, a register balanced at
+SS would be clocked early at SS and late at FF against the others. The ``ring_clk`` tree is balanced to the core's arrival, because both pins carry the
 scan clock in shift mode and paths from the shadow configuration into the core are then timed
 within one clock.
 
-In run top-11 the registers of both levels are clocked at a mean of 745.5 ps after the
-``core_clk`` pin and 730.8 ps after the ``ring_clk`` pin at SS (flat timing). Both clocks must
-run while their reset is asserted.
+In run top-25-mend2 the top's registers are clocked at a mean of 663.6 ps after the
+``core_clk`` pin and 617.9 ps after the ``ring_clk`` pin at SS (its sign-off's clock arrivals).
+Both clocks must run while their reset is asserted.
 
 Resets
 ------
@@ -150,8 +150,8 @@ node adds one ring cycle, so a frame goes round the chain in 64 ring cycles (256
 
 The ring ports are timed to ``ring_clk`` with 2.0 ns in and out, half the ring period. The
 two halves meet with no time left for the wire between groups, so that wire and any skew of
-the ring clock between the groups are paid from the slack at both ends. In run top-11 that is
-1,552.0 ps at ``ring_out`` and 350.4 ps at ``ring_in``, at SS.
+the ring clock between the groups are paid from the slack at both ends. In run top-25-mend2
+that is 1,544.7 ps at ``ring_out`` and 597.3 ps at ``ring_in``, at SS.
 
 A node loses the frames that reach it in ring reset and until it takes frames again, six or
 seven ring cycles after its pin rises. It needs ``core_clk`` running to leave its reset. The
@@ -164,7 +164,7 @@ Scan and test pins
 Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. For k below 32, chain k is
 chain ``k mod 4`` of lane ``k div 4``. Chains 32 to 35 are the top's, and chain 35 holds the
 ring domain. Lengths and polarity are those that the scan shift simulation measured on run
-top-25-touch's routed netlist with the lane's netlist of run lane-11 in each lane (``make
+top-25-mend2's routed netlist with the lane's netlist of run lane-11 in each lane (``make
 scan-sim``):
 
 ============  =========  ===========  =================================
@@ -203,8 +203,8 @@ The drops of the two levels add, so the specification's 3% static drop per rail 
 Drop                             Share       Reached (estimate)
 ===============================  ==========  =========================================
 inside a lane                    1%          VDD 0.54%, VSS 0.52% (run lane-7)
-top alone                        2%          1.23% worst rail (run top-25-touch)
-at each lane's pins, combined    3%          1.75% worst (run top-25-touch with
+top alone                        2%          1.23% worst rail (run top-25-mend2)
+at each lane's pins, combined    3%          1.75% worst (run top-25-mend2 with
                                              lane-11, ``make targets``)
 ===============================  ==========  =========================================
 
@@ -214,7 +214,7 @@ Pin orders
 The tables in ``doc/pins/`` give every pin of the wide edges with its layer and x position,
 west to east. ``make pin-order`` writes them from the final databases of both levels with
 ``scripts/pin_order.tcl``, and each table names the database and run it was read from. The
-figures below are from runs top-22 and lane-9; top-25-touch's tables give the same positions.
+figures below are from runs top-25-mend2 and lane-11.
 
 ================================  ============================================================
 Table                             Edge
@@ -269,14 +269,9 @@ Hand-off views
 ``build/handoff/edb_top/``. They are build outputs and are not kept in the repository. The
 target needs both levels routed, and the SPEF comes from each level's last whole sign-off run
 (``build/signoff/<level>``), so ``make signoff`` must have run first on the same databases.
-``make handoff`` ran end to end on run top-22 and lane-9 in a build folder that started empty,
-after both whole sign-off runs (2 minutes 25 seconds; runs/top_route22.rst lists what it
-built), on run top-22-touch with lane-9 (3 minutes 3 seconds), and again on the final
-database, run top-22-touch4, with lane-9, after top-22-touch4's whole sign-off run (2 minutes
-39 seconds, the same twelve views a level; runs/top_eco22.rst), and on the current RTL's final
-database, run top-25-touch, with lane-11, after top-25-touch's whole sign-off run (2 minutes 9
-seconds, twelve views a level; runs/top_route25.rst).
-It has not run from a fresh checkout, and the top is not signed off.
+``make handoff`` ran on the final databases, run top-25-mend2 with lane-11, after top-25-mend2's
+whole sign-off run (2 minutes 3 seconds, twelve views a level; runs/top_mend25.rst).
+It has not run from a fresh checkout.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +311,8 @@ It has not run from a fresh checkout, and the top is not signed off.
      - ``constraints/`` of the commit you build.
 
 The lane's views, its SPEF included, come from the lane's final routed database and its
-whole sign-off run; runs lane-9 and lane-11 passed it. The top's come from its final routed
-database and its last whole sign-off run, those of run top-25-touch. The top is not signed off (see Known
-limits), so views made from it serve floorplanning and early timing only.
+whole sign-off run, run lane-11's, which passed it. The top's come from its final routed
+database and its whole sign-off run, run top-25-mend2's, which passed it.
 
 Read the SDC files from the root of a checkout. Each sources ``constraints/edb_common.sdc`` by
 that path, and the port budgets call the sign-off's ``at_mean_arrival`` procedure, so that
@@ -329,8 +323,8 @@ with twice the common derate. These figures therefore rest on it and are estimat
 
 * the timing of every path into or out of a RAM, in the lane's sign-off and in flat timing
   (the read stages at t+3 and t+4, and the RAM write),
-* the power of each lane (34.72 mW at TT in the workload, run lane-7) and of the top with its
-  lanes (322.6 mW, run top-25-touch; 323.36 mW on top-22-touch4),
+* the power of each lane (34.72 mW at TT in the workload, run lane-11) and of the top with its
+  lanes (322.6 mW, run top-25-mend2),
 * every static drop figure above, which counts 1.5 mW per RAM.
 
 No lane port reaches a RAM without a register between, so the port arcs of the lane's
@@ -339,23 +333,11 @@ Liberty views do not pass through the RAM's model.
 Known limits
 ------------
 
-* The top is not signed off. Its final database, run top-25-touch (``runs/top_route25.rst``), is
-  top-25's routed database after two ECO passes: ``make top-eco`` routes every net again and
-  ``make top-touch`` only the changed cells' nets and their neighbours'. Its whole sign-off ends
-  SIGNOFF OPEN: lvs, drc, routing, ir and 22 other checks pass, and port register skew passes at
-  every corner; slack, clock-pin slew and one data slew pin miss, each listed in
-  ``signoff/pending``. Setup misses by 19.6 ps at SS on 6 endpoints (lane 0's credit loop,
-  ``mac_return`` into ``count[2]``, and under 7 ps on ``cell_port[2]`` and three ``mac_credit``
-  inputs), hold by 14.0 ps at SS, 8.4 ps at TT and 10.5 ps at FF; clock slew reaches 75.7 ps at
-  TT at three register clock pins against 60 ps, and one scan input 322.2 ps against 320 ps.
-  Over both levels the port registers' clock arrivals spread 48.2 ps from their mean against
-  44.45 ps (``make target-clock``). Specification, section Budgets, gives its figures at the
-  ports and lane pins (``runs/excerpts/top25touch_port_slack.txt``, ``make port-slack``). Flat
-  timing over both levels reads setup -19.0 ps at SS in functional mode (5 endpoints; the
-  broadcast misses into lanes 0 and 7 by 2.2 and 5.0 ps and meets into lanes 1 to 6), hold -27.7
-  ps at SS (22 endpoints, the cell bus inputs into the occupancy counters), -30.0 ps at SS in
-  shift mode and -10.5 ps at FF (8 endpoints in functional mode, 21 in shift mode;
-  ``runs/excerpts/top25touch_flat_timing.txt``).
+* Flat timing over both levels misses hold at SS by 12.1 ps in functional and 11.2 ps in shift
+  mode on five cell bus inputs into the top's occupancy counters, which the top's own sign-off
+  times with 1.4 ps and more; flat timing counts their input budgets from the mean clock arrival
+  over both levels' registers (``runs/excerpts/top25mend2_flat_timing.txt``, Specification,
+  section Budgets). Setup at SS and all of FF pass flat, and both levels sign off.
 * A single-lane port accepts a second full cell only ``16 - STAGE_DEPTH`` cycles after the
   first, 4 cycles at the built depth of 12. ``cell_ready`` enforces the spacing, so a source
   that follows ``cell_ready`` loses no cell.

@@ -246,18 +246,17 @@ Budgets
 Port budgets count from the mean clock arrival at the port registers, as the sign-off times
 them, so clock insertion delay is not part of them. The clock arrivals of the port registers
 must then lie within 5% of the period of their mean (44.45 ps). They lie within 39.6 ps in the
-lane (run lane-7) and in the top within the limit at SS, TT and FF (run top-25-touch, the
-sign-off's clocks check; run top-22 had 48.9 ps at FF). Over both levels they lie within 48.2
-ps, over the limit (run top-25-touch with lane-11, ``make target-clock``; run top-22-touch4
-with lane-9: 40.6 ps). In shift mode every port of both levels has
+lane (run lane-7) and in the top within the limit at SS, TT and FF (run top-25-mend2, the
+sign-off's clocks check). Over both levels they lie within 40.1 ps (run top-25-mend2 with
+lane-11, ``make target-clock``). In shift mode every port of both levels has
 5.0 ns in and out, half the shift period.
 
 The figures below are the worst slack, in ps, of the paths that start or end at each port,
 from the sign-off's timing reports. Setup is given at SS. Hold is given at the worse of SS and
 FF, with the corner named where it is FF. The lane's figures are from run lane-7, which signed
 off. The top's, at its ports and at the lane pins, are from the whole sign-off of run
-top-25-touch, the current RTL's final database, which is not signed off, read by ``make
-port-slack`` (excerpt in ``runs/excerpts/top25touch_port_slack.txt``).
+top-25-mend2, the current RTL's final database, which signed off, read by ``make port-slack``
+(excerpt in ``runs/excerpts/top25mend2_port_slack.txt``).
 
 Lane ports
 ~~~~~~~~~~
@@ -272,47 +271,47 @@ The functional budgets and what each level reached:
      - Budget (functional)
      - Lane's part, top's part
      - Lane, setup and hold (run lane-7)
-     - Top at the lane pins, setup at SS and hold (run top-25-touch)
+     - Top at the lane pins, setup at SS and hold (run top-25-mend2)
    * - ``bus_data``, ``bus_start``, ``bus_end``, ``bus_bytes``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +36.2, +31.6
-     - +12.5 (lane 0), +64.3 at FF (lane 4)
+     - +31.0 (lane 7), +64.2 at FF (lane 4)
    * - ``lane_take``, ``lane_width``, ``lane_index``, ``rd_en``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +4.6 (``lane_take`` into a word clock gate), +19.9 at FF
-     - +75.4 (lane 1), +34.4 at FF (lane 4)
+     - +95.2 (lane 0), +34.2 at FF (lane 4)
    * - ``inj_en``, ``inj_pos_a``, ``inj_pos_b``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +148.9, +14.7 at FF
-     - +44.1 (lane 0), +55.0 at FF (lane 4)
+     - +51.5 (lane 0), +54.7 at FF (lane 4)
    * - ``core_rst``
      - input delay 600 ps, 60 ps for hold
      - 264 ps, 600 ps
      - +179.7, +15.0 at FF
-     - +168.9 (lane 7), +73.5 at FF (lane 3)
+     - +168.2 (lane 7), +74.0 at FF (lane 3)
    * - ``ecc_corrected``, ``ecc_uncorrectable``, ``rd_filler``
      - output delay 600 ps
      - 264 ps, 600 ps
      - +50.4, +84.3 at FF
-     - +150.3, +2.6 at FF
+     - +149.6, +24.7 at FF
    * - ``mac_word``
      - output delay 700 ps
      - 164 ps, 120 ps
      - +11.7, +47.1 at FF
-     - +113.4, +28.9 at FF (at the top's ``mac_word`` pins)
+     - +113.2, +42.9 at FF (at the top's ``mac_word`` pins)
    * - ``scan_in``
      - input delay 600 ps
      - 264 ps, none
      - +33.1, +3.9 at FF
-     - setup not timed, +36.8 at FF (lane 0)
+     - setup not timed, +35.6 at FF (lane 0)
    * - ``scan_out``
      - output delay 600 ps
      - 264 ps, none
      - +54.9, +44.2 at FF
-     - setup not timed, +55.5 at FF
+     - setup not timed, +56.3 at FF
    * - ``scan_en``
      - none, held by case analysis in both modes
      - none
@@ -341,10 +340,9 @@ setup. Their hold stays checked. ``scan_en`` has no budget at either level, sinc
 analysis holds it at 0 in functional mode and at 1 in shift mode. The flow alone leaves it
 free, with an input delay of 889 - 5000 ps that gives it the shift budget, so that it is
 buffered and repaired. In shift mode the lane reached +4,715.6 setup and +3.9 hold at FF
-(run lane-7). The top's shift paths miss hold by -14.0 ps at SS (``u_active.charge[24]`` into
-port 0's bucket) and -10.5 ps at FF (``readable_count[6]`` into ``readable_count[7]`` of lane
-3's occupancy counter), and at the lane pins have +98.4 ps at SS and +27.5 ps at FF (lane 0's
-``scan_in``); every path's setup has over 3.5 ns (run top-25-touch).
+(run lane-7). The top's shift paths have hold +1.4 ps at SS and +0.3 ps at FF at worst, and at
+the lane pins +41.9 ps at SS and +24.7 ps at FF (lane 1's ``rd_filler`` into its filler credit
+register); every path's setup has over 3.5 ns (run top-25-mend2).
 
 One constraint set for eight lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,29 +353,25 @@ lane instance's pins by the lane's Liberty view. ``make flat-timing`` links eigh
 the lane's netlist into the top, reads the lane's extracted parasitics once for each instance,
 and reports the broadcast, the read path and the hold of every lane instance separately.
 
-In run top-25-touch with lane-11 (flat timing, ``runs/excerpts/top25touch_flat_timing.txt``)
-the lane's own stages, t+2 to t+5, read the same in all eight instances (t+5 is the tightest at
-+111.6 ps at SS, and t+3 and t+4 rest on the RAM's typical view). The read enable into each
-lane (t+1, +493.4 ps and more) and each lane's word to the top's pins (t+6, +78.5 ps and more)
-meet in every lane. The broadcast at SS meets into lanes 1 to 6 and misses into lane 0 by 2.2
-ps and lane 7 by 5.0 ps (run top-22-touch4 met into every lane, lane 0 the latest at +6.4 ps).
-FF in functional mode passes setup (+124.2 ps) and misses hold by 10.5 ps. Flat timing misses
-at SS: setup on 5 endpoints (-19.0 ps on lane 0's credit loop; the broadcast into lanes 0 and 7,
--5.0 ps at worst; ``rd_en[1]``, -0.4 ps) and hold on 22 endpoints of the top (-27.7 ps, the cell bus inputs
-into the occupancy counters, whose input budgets flat timing counts from the mean over both
-levels' registers), and in shift mode -30.0 ps at SS and -10.5 ps at FF. No hold miss lies
-inside a lane. Flat timing that closes at both corners is what shows the one constraint set to
-hold in all eight placements, and run top-25-touch does not yet show it.
+In run top-25-mend2 with lane-11 (flat timing, ``runs/excerpts/top25mend2_flat_timing.txt``)
+the broadcast at SS meets into every lane, lane 0 the latest at +10.6 ps and lane 7 at +13.6 ps,
+and every lane's read path and hold inside the lane meet. FF passes in both modes (setup
++117.5 ps, hold +4.1 ps in functional and +0.3 ps in shift mode). At SS flat timing misses hold
+by 12.1 ps in functional and 11.2 ps in shift mode on five endpoints of the top, the cell bus
+inputs into the occupancy counters, whose input budgets flat timing counts from the mean clock
+arrival over both levels' registers, earlier than the top's own; the top's sign-off times the
+same paths with 1.4 ps and more. No hold miss lies inside a lane. Flat timing that closes at
+both corners is what shows the one constraint set to hold in all eight placements, and run
+top-25-mend2 shows it except for those five hold paths at SS.
 
 Top ports
 ~~~~~~~~~
 
-The figures are from the whole sign-off of run top-25-touch, the current RTL's final database,
+The figures are from the whole sign-off of run top-25-mend2, the current RTL's final database,
 read by ``make port-slack`` (``scripts/port_slack.tcl``), which folds a bus's bits into one
-row, so chain 35's scan ports are counted in the ``scan_in`` and ``scan_out`` rows. Run
-top-25-touch is not signed off: at SS the cell bus misses setup by 6.5 ps (``cell_port`` into
-lane 5's occupancy counter) and hold by 1.6 ps (``cell_bytes``), and ``mac_credit`` misses
-setup by 3.0 ps (lane 2's credit register).
+row, so chain 35's scan ports are counted in the ``scan_in`` and ``scan_out`` rows. The
+tightest are the cell bus into the occupancy counters (setup +4.6 ps at SS) and ``mac_credit``
+into lane 2's credit register (setup +2.0 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -391,64 +385,64 @@ setup by 3.0 ps (lane 2's credit register).
    * - ``cell_valid``, ``cell_data``, ``cell_port``, ``cell_start``, ``cell_end``,
        ``cell_bytes``
      - input delay 400 ps
-     - -6.5
-     - +166.4
-     - -1.6
-     - +6.7
+     - +4.6
+     - +170.9
+     - +9.4
+     - +16.9
    * - ``cell_ready``
      - output delay 400 ps
-     - +93.4
-     - +276.5
-     - +148.6
-     - +44.6
+     - +92.0
+     - +276.1
+     - +146.9
+     - +40.0
    * - ``mac_word``
      - output delay 580 ps
-     - +113.4
-     - +153.3
-     - +62.0
-     - +28.9
+     - +113.2
+     - +149.7
+     - +75.5
+     - +42.9
    * - ``mac_credit``
      - input delay 580 ps
-     - -3.0
-     - +118.6
-     - +30.3
-     - +9.7
+     - +2.0
+     - +118.1
+     - +37.7
+     - +11.3
    * - ``ring_in_valid``, ``ring_in_data``
      - input delay 2.0 ns
-     - +597.7
-     - +1,093.8
-     - +120.6
+     - +597.3
+     - +1,094.3
+     - +120.5
      - +84.7
    * - ``ring_out_valid``, ``ring_out_data``
      - output delay 2.0 ns
-     - +1,544.5
-     - +1,689.6
-     - +221.0
-     - +123.3
+     - +1,544.7
+     - +1,689.7
+     - +220.9
+     - +123.1
    * - ``core_rst_n``
      - input delay 400 ps
-     - +101.3
-     - +247.4
-     - +116.5
-     - +55.4
+     - +102.1
+     - +251.4
+     - +115.5
+     - +57.9
    * - ``ring_rst_n``
      - input delay 2.0 ns
-     - +1,627.6
-     - +1,726.2
-     - +121.1
-     - +89.4
+     - +1,627.3
+     - +1,726.1
+     - +121.2
+     - +89.6
    * - ``scan_in[35:0]``
      - input delay 400 ps (chain 35: 2.0 ns), setup not timed
      - none
      - none
-     - +108.6
-     - +36.8
+     - +103.3
+     - +35.6
    * - ``scan_out[35:0]``
      - output delay 400 ps (chain 35: 2.0 ns), setup not timed
      - none
      - none
-     - +106.8
-     - +55.5
+     - +111.8
+     - +56.3
    * - ``scan_in[35]``, ``scan_out[35]``
      - 2.0 ns in and out (ring domain), setup not timed
      - in the rows above
@@ -463,10 +457,10 @@ setup by 3.0 ps (lane 2's credit register).
      - not timed
    * - every port in shift mode
      - 5.0 ns in and out
-     - +3,568.5
-     - +4,032.8
-     - -7.5
-     - +7.1
+     - +3,563.4
+     - +4,065.8
+     - +1.4
+     - +2.0
 
 The cell bus has 889 - 400 - 25 = 464 ps from its pins to the landing register, and the same
 from the ``cell_ready`` registers to their pins. The MAC ports have 889 - 580 - 25 = 284 ps.
@@ -482,15 +476,15 @@ Other budgets
 ==================================  ==============================  =============================================
 Item                                Budget                          Reached
 ==================================  ==============================  =============================================
-read latency, slot to MAC pins      at most 7 cycles, equal on all  6 cycles on every lane in all 11 bench runs
-                                    lanes                           (commit beae372, ``make target-latency``)
-static IR drop per rail             1% in the lane, 2% in the top,  lane 0.54% (run lane-7), top 3.14% (run
-                                    3% combined, with 1.5 mW per    top-11), combined 2.57% (run top-11 with
-                                    RAM                             lane-7), all estimates
-Vt mix                              SLVT at most 35% of cells       lane 12.0% (run lane-7), top 7.0% (run
-                                                                    top-11), 11.2% over the block
-standard cells (estimates)          21,000 per lane, 17,000 in the  21,070 per lane (run lane-7), 20,661 in the
-                                    top                             top (run top-11), after synthesis
+read latency, slot to MAC pins      at most 7 cycles, equal on all  6 cycles on every lane in all 12 bench runs
+                                    lanes                           (commit bd79be4, ``make target-latency``)
+static IR drop per rail             1% in the lane, 2% in the top,  lane 0.54% (run lane-7), top 1.23% (run
+                                    3% combined, with 1.5 mW per    top-25-mend2), combined 1.75% (run
+                                    RAM                             top-25-mend2 with lane-11), all estimates
+Vt mix                              SLVT at most 35% of cells       lane 12.0% (run lane-11), top 4.8% (run
+                                                                    top-25-mend2)
+standard cells (estimates)          21,000 per lane, 17,000 in the  21,070 per lane (run lane-11), 20,857 in the
+                                    top                             top (run top-25-mend2), after synthesis
 ==================================  ==============================  =============================================
 
 Sizes and margins

@@ -6,7 +6,7 @@ PIN_LANE_ODB ?= $(LANE_ECO_RESULTS)/6_final.odb
 
 # Name the run that made each database, since the tables carry it in their header.
 # Change these together with the databases.
-PIN_TOP_RUN ?= top-25-touch
+PIN_TOP_RUN ?= top-25-mend2
 PIN_LANE_RUN ?= lane-11
 
 PIN_DIR ?= doc/pins

@@ -603,3 +603,36 @@ area without taps and fill, RAMs apart. Commits name the RTL and flow that a run
      - 0 after detailed routing (17 passes, 68 minutes)
      - 711 cells new, resized or moved
      - :doc:`top_route25`
+   * - top-25-mend, first to fourth tries
+     - edb_top
+     - uncommitted states before 22e9be0, and 22e9be0
+     - ``make top-mend`` on top-25-touch (named edits); each try stopped in the first pass of detailed routing with DRT-1231 on ``u_landing.bus_data[511]``'s scan enable pin, which no edit touched: with 59 swaps kept in place (its retry, which cleared that pin's net, ended after 64 passes with 3,897 violations, and the database was not used), with the swaps routed again, with neighbours' nets of more than 20 pins kept, and with the two new cells within 8 um of the pin left out
+     - -19.56 (session, before the edits), +1.94 (session, after them)
+     - not read
+     - -44.80 (session, before the edits)
+     - 0
+     - stopped with DRT-1231
+     - 106 to 108 cells new or changed
+     - :doc:`top_mend25`
+   * - top-25-mend
+     - edb_top
+     - 65a4704
+     - ``make top-mend`` on top-25-touch, fifth try (106 cells changed, 1,369 nets and the 181 around ``u_landing.bus_data[511]`` routed again); its whole sign-off was stopped once the extraction was written, and the planning sessions timed it
+     - +1.94 (session, after the edits), -50.41 (final report), -30.4 (sign-off's extraction, SS, ``u_lane7/bus_data[966]``)
+     - -50.41 (final report)
+     - -12.2 (sign-off's extraction, SS, port 7's ``level[14]`` scan input)
+     - 0
+     - 0 after detailed routing (9 passes, 34 minutes)
+     - 106 cells new or changed
+     - :doc:`top_mend25`
+   * - top-25-mend2
+     - edb_top
+     - bd79be4 (the top's final database)
+     - ``make top-mend2`` on top-25-mend (35 swaps kept in place, 6 hold cells), whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - -17.41 (final report, three corners in one session), +2.0 (sign-off, SS func)
+     - -174.37 (final report)
+     - +0.3 (sign-off, FF shift), +1.8 (SS func); flat timing -12.1 (SS)
+     - 0
+     - 0 after detailed routing (7 passes, 25 minutes); deck passes
+     - 41 cells new or swapped
+     - :doc:`top_mend25`

@@ -230,10 +230,5 @@ ps from the mean against 44.45 ps, the earliest lane 1's output register ``mac_w
 Still open
 ----------
 
-Top-25-touch is the current RTL's final database and is not signed off. Its setup misses lie
-on lane 0's credit loop, whose ``mac_return`` register stands at the lane's south-west corner
-470 um from the counter, and by under 7 ps on three ``mac_credit`` inputs and ``cell_port[2]``;
-its hold misses are register and cell-bus paths, by 14 ps at most. The next pass is
-``make top-skew``'s clock steps, which planned the counter to +29.3 ps and split the three
-clock pins off, with the hold repair limited to the endpoints that they move, so that it does
-not put cells at the landing register's cell-bus inputs again.
+Top-25-touch was not signed off. The third and fourth ECO passes on it, named edits planned on
+its whole sign-off, are in ``runs/top_mend25.rst``.

@@ -5,8 +5,8 @@ patience = 6
 
 [files]
 synth = "build/edb_top/results/asap7/edb_top/base/1_2_yosys.v"
-odb = "build/edb_top/results/asap7/edb_top/touch/6_final.odb"
-gds = "build/edb_top/results/asap7/edb_top/touch/6_final.gds"
+odb = "build/edb_top/results/asap7/edb_top/mend2/6_final.odb"
+gds = "build/edb_top/results/asap7/edb_top/mend2/6_final.gds"
 
 [[mode]]
 name = "func"

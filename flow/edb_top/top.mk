@@ -20,11 +20,11 @@ TOP_PLACE_ABSTRACT_FILES = $(TOP_PLACE_ABSTRACT)/edb_lane.lef $(TOP_PLACE_ABSTRA
 TOP_BUILD = build/edb_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/base
 # The top's final database, which sign-off, make signoff, the hand-off, the pin orders, the scan
-# simulation and the targets read: the second ECO pass's (make top-touch, flow/edb_top/eco.mk),
-# after the first (make top-eco) on the routed database
-TOP_FINAL_VARIANT = touch
+# simulation and the targets read: the fourth ECO pass's (make top-mend2, flow/edb_top/mend2.mk),
+# after make top-eco, make top-touch (flow/edb_top/eco.mk) and make top-mend on the routed database
+TOP_FINAL_VARIANT = mend2
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/edb_top/$(TOP_FINAL_VARIANT)
-TOP_FINAL_DONE = $(TOP_BUILD)/touch.done
+TOP_FINAL_DONE = $(TOP_BUILD)/mend2.done
 
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edb_top/config.mk \
@@ -170,8 +170,10 @@ top-route: $(TOP_BUILD)/route.done
 
 # Top timing ECO on the routed database (its settings and rules are in flow/edb_top/eco.mk)
 include flow/edb_top/eco.mk
-# The third ECO pass, named edits on top-25-touch (flow/edb_top/mend.mk)
+# The third and fourth ECO passes, named edits on top-25-touch and on the third's routed
+# database (flow/edb_top/mend.mk, mend2.mk)
 include flow/edb_top/mend.mk
+include flow/edb_top/mend2.mk
 # The third to sixth ECO passes (flow/edb_top/touch2.mk to touch5.mk) worked on the MAC credit
 # registers of top-22, the layout of the RTL before commit 5ce5efc, and run at commit 9bd11a5.
 # The current layout does not use them, so they are left out of the build.
